@@ -7,6 +7,8 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/tnr.toml
 JOBS    ?= 4
+# Extra flags of the sign-off run of `make signoff`, such as --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test model-test cases cases-check bench views function early signoff
 
@@ -64,5 +66,5 @@ test: model-test cases-check function early check-floorplan check-floorplan-nega
 # Every stage from a clean checkout to GDS, then the sign-off command and the
 # own checks. Hours long, so it runs outside CI.
 signoff: views finish handoff
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks

@@ -107,7 +107,7 @@ set macro_width [expr {[[[lindex $band_banks 0] getMaster] getWidth] / double($d
 # Macros fill a cluster row by row, west column first. The west column is
 # mirrored so that the pins of both columns face the channel between them.
 proc place_cluster {insts x_west y_anchor anchor channel} {
-    global dbu core_x0 site_width macro_grid macro_width
+    global dbu core_x0 site_width macro_grid macro_width macro_row_gap
     set x_east [expr {$x_west + $macro_width + $channel}]
     set y $y_anchor
     foreach {west east} $insts {
@@ -121,7 +121,7 @@ proc place_cluster {insts x_west y_anchor anchor channel} {
             $inst setLocation [expr {round($x * $dbu)}] [expr {round($y_low * $dbu)}]
             $inst setPlacementStatus PLACED
         }
-        set y [expr {$anchor eq "top" ? $y_low : $y_low + $height}]
+        set y [expr {$anchor eq "top" ? $y_low - $macro_row_gap : $y_low + $height + $macro_row_gap}]
     }
 }
 

@@ -80,6 +80,11 @@ set keepout_size     24.0
 # and their edges on row boundaries.
 set macro_grid       2.16
 
+# Gap between the rows of a macro column. Rows that abut leave the wire
+# from the lowest pin of the upper macro no room to keep its M4 spacing to
+# the lower macro's edge (run route-2: two M4 spacing markers).
+set macro_row_gap    2.16
+
 # Cell area of the scan netlist that sizes the outline, fixed at RTL
 # freeze so that later netlists keep the outline. Empty: taken from the
 # netlist at every run.

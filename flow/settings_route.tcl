@@ -70,8 +70,8 @@ set congestion_iterations 50
 # Detailed route
 # --------------------------------------------------------------------------
 # The router gives the same result at a fixed thread count only, so the
-# count is pinned here.
-set route_thread_count    8
+# count is pinned here. Runs up to route-3 used 8.
+set route_thread_count    12
 
 # Run route-2 reached its last 2 markers in pass 5 and spent 30 minutes of
 # later passes on them.

@@ -25,6 +25,17 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design_top
 
+# Register arrays become flops one word an entry, as the RTL declares them,
+# before synthesis can merge read registers into them or widen them, so
+# that each flop keeps the name of its array entry (u_blend.vector_entry[k])
+# and pairs with the RTL's register in the comparison with the RTL.
+yosys proc -norom
+flatten -noscopeinfo
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+
 # --------------------------------------------------------------------------
 # Generic synthesis
 # --------------------------------------------------------------------------
