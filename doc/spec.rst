@@ -756,16 +756,18 @@ Scan netlist cell area                     7,964 um2
 With 15% for tree and repair               9,159 um2
 Free area at 54%                           16,960 um2
 Ten macros                                 5,317 um2
-Core, with halos and keep-out as blocked   192.24 x 126.90 um
-Die, with 2.16 um core margin              196.56 x 131.22 um
-Planned utilization of the free area       53.8%
+Core, with halos and keep-out as blocked   192.942 x 127.170 um
+Die, with 2.16 um core margin              197.262 x 131.490 um
+Planned utilization of the free area       54.0%
 =========================================  ================
 
 The halos and the keep-out are counted by the area that they really block
-inside the core, because the macros sit flush with the core edge. The RTL
-is frozen with the netlist of run full-4, and the flow settings carry its
-scan cell area of 7,964 um2, so the die of 196.56 x 131.22 um (25,793 um2)
-stays for later netlists. An RTL change after the freeze needs a reason
+inside the core, because the macros sit flush with the core edge, and the
+rows of each macro column stand 2.16 um apart (section 11.2), so that their
+halos block that gap as well. The RTL is frozen with the netlist of run
+full-4, and the flow settings carry its scan cell area of 7,964 um2, so the
+die of 197.262 x 131.490 um (25,938 um2) stays for later netlists. (Before
+the row gap, the same derivation gave 196.56 x 131.22 um.) An RTL change after the freeze needs a reason
 from a report, a review or a failing test.
 
 11.2 Macros
@@ -781,7 +783,9 @@ them and the band cluster. The blend lies between the pair cluster and the
 east pins, north of the keep-out. Every fakeram has its pins on its west
 edge, so the west column of each cluster is mirrored (MY) and both columns
 face the channel between them, which holds the word select of the band and
-the readers of the pair buffer.
+the readers of the pair buffer. The rows of a column stand one macro grid
+step (2.16 um) apart: where two banks abut, the wire that leaves the lowest
+pin of the upper bank cannot keep its M4 spacing to the lower bank's edge.
 
 11.3 Pins and keep-out
 ----------------------
