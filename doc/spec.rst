@@ -905,8 +905,18 @@ M7. The route is taken in the following order:
 #. Repair on global-route parasitics, setup first and then hold at both
    corners.
 #. Antenna repair. The ASAP7 technology LEF states no antenna rules.
-#. Detailed route at a fixed count of 8 threads, so that a run repeats
-   exactly. The result must carry no violation.
+#. Detailed route at a fixed count of 12 threads (8 up to run route-3), so
+   that a run repeats exactly. The result must carry no violation.
+#. Engineering change on the routed database, one session a mode, each
+   with ``scan_en`` free: slew, capacitance and hold are repaired on
+   global-route parasitics with a 5 ps hold margin, first in ``func`` and
+   then in ``shift``, where the paths between ``pclk`` and ``clk`` are
+   timed. Only buffers and sizes change; the wires of every net that the
+   change touches are removed and the router then routes those nets alone,
+   with the same settings. The flow cannot time shift mode with the scan
+   enable held at 1, because OpenSTA passes no clock edge through a clock
+   gate whose test enable is held; with it free, both the scan and the data
+   inputs are timed, which covers the held case.
 #. Filler cells in every row, with the taps kept and every supply pin
    connected.
 #. Extraction with the platform's rules, read once for each corner, for the

@@ -6,11 +6,12 @@ ROUTE_COMMON  := $(FLOW_COMMON) $(FLOW_DIR)/settings_route.tcl $(FLOW_DIR)/stage
 TNR_FINAL     := $(TNR_BUILD)/final
 TNR_RUN       ?= $(shell date +%Y%m%d-%H%M)
 
-.PHONY: cts global-route route finish runs-row
+.PHONY: cts global-route route eco finish runs-row
 
 cts: $(TNR_BUILD)/cts.odb
 global-route: $(TNR_BUILD)/route_global.odb
 route: $(TNR_BUILD)/route.odb
+eco: $(TNR_BUILD)/eco.odb
 finish: $(TNR_FINAL)/tnr.odb $(TNR_FINAL)/tnr.gds
 
 # --------------------------------------------------------------------------
@@ -36,9 +37,29 @@ $(TNR_BUILD)/route.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/unit_paths.tcl $(ROUTE
 	    || (tail -20 $(TNR_BUILD)/logs/route.log; exit 1)
 	@cat $(TNR_BUILD)/reports/route_drc_summary.txt $(TNR_BUILD)/reports/route_timing.txt
 
+# Engineering change: one repair session a mode, then the touched nets are
+# routed.
+$(TNR_BUILD)/eco_func.odb: $(FLOW_DIR)/eco_repair.tcl $(ROUTE_COMMON) \
+                           constraints/tnr_func.sdc $(TNR_BUILD)/route.odb
+	TNR_ECO_MODE=func TNR_ECO_INPUT=$(TNR_BUILD)/route.odb $(OPENROAD_RUN) $< \
+	    > $(TNR_BUILD)/logs/eco_func.log 2>&1 || (tail -20 $(TNR_BUILD)/logs/eco_func.log; exit 1)
+	@cat $(TNR_BUILD)/reports/eco_func.txt
+
+$(TNR_BUILD)/eco_shift.odb: $(FLOW_DIR)/eco_repair.tcl $(ROUTE_COMMON) \
+                            constraints/tnr_shift.sdc $(TNR_BUILD)/eco_func.odb
+	TNR_ECO_MODE=shift TNR_ECO_INPUT=$(TNR_BUILD)/eco_func.odb $(OPENROAD_RUN) $< \
+	    > $(TNR_BUILD)/logs/eco_shift.log 2>&1 || (tail -20 $(TNR_BUILD)/logs/eco_shift.log; exit 1)
+	@cat $(TNR_BUILD)/reports/eco_shift.txt
+
+$(TNR_BUILD)/eco.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/unit_paths.tcl $(ROUTE_COMMON) constraints/tnr_func.sdc \
+                      $(TNR_BUILD)/eco_shift.odb
+	TNR_ROUTE_STAGE=eco_route $(OPENROAD_RUN) $< > $(TNR_BUILD)/logs/eco_route.log 2>&1 \
+	    || (tail -20 $(TNR_BUILD)/logs/eco_route.log; exit 1)
+	@cat $(TNR_BUILD)/reports/eco_route_drc_summary.txt $(TNR_BUILD)/reports/eco_route_timing.txt
+
 # The GDS is merged in the same run as the final database, from its DEF.
 $(TNR_FINAL)/tnr.odb $(TNR_FINAL)/tnr.gds &: $(FLOW_DIR)/finish.tcl $(ROUTE_COMMON) \
-                                             constraints/tnr_func.sdc $(TNR_BUILD)/route.odb
+                                             constraints/tnr_func.sdc $(TNR_BUILD)/eco.odb
 	$(OPENROAD_RUN) $< > $(TNR_BUILD)/logs/finish.log 2>&1 \
 	    || (tail -20 $(TNR_BUILD)/logs/finish.log; exit 1)
 	@cat $(TNR_BUILD)/reports/final_timing.txt

@@ -8,7 +8,7 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_report.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 set final_dir $build_dir/final
 file mkdir $final_dir $report_dir $build_dir/logs

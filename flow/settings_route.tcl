@@ -78,6 +78,17 @@ set route_thread_count    12
 set route_iterations      24
 
 # --------------------------------------------------------------------------
+# Engineering change on the routed database
+# --------------------------------------------------------------------------
+# One repair session a mode, in this order, each with scan_en free; then
+# one detailed route of the touched nets.
+set eco_sdc_files {
+    func  constraints/tnr_func.sdc
+    shift constraints/tnr_shift.sdc
+}
+set eco_hold_margin_ps    5
+
+# --------------------------------------------------------------------------
 # Finishing
 # --------------------------------------------------------------------------
 # Plain fillers only, because decap placed after routing can break spacing

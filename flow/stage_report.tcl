@@ -36,3 +36,32 @@ proc write_stage_report {stage {overflow -} {drc_count -}} {
     puts [read $report]
     close $report
 }
+
+# Violations of a detailed-route report by type and layer, with the run
+# time; returns the count. The caller deletes the report before routing,
+# so a missing report stops the stage rather than reading as no violation.
+proc write_drc_summary {drc_report summary_file title minutes threads} {
+    if {![file exists $drc_report]} {
+        error "detailed route wrote no violation report $drc_report"
+    }
+    set drc_count 0
+    set counts {}
+    set file [open $drc_report]
+    set type ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*violation type:\s*(\S+)} $line -> type]} {
+            incr drc_count
+        } elseif {[regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]} {
+            dict incr counts [format "%-16s %s" $type $layer]
+        }
+    }
+    close $file
+    set summary [open $summary_file w]
+    puts $summary [format "%-24s %8.1f min at %d threads" $title $minutes $threads]
+    puts $summary [format "%-24s %8d" "violations" $drc_count]
+    foreach key [lsort [dict keys $counts]] {
+        puts $summary [format "%-24s %8d" $key [dict get $counts $key]]
+    }
+    close $summary
+    return $drc_count
+}

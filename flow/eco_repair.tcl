@@ -1,0 +1,139 @@
+# ==========================================================================
+# eco_repair.tcl  Engineering change on the routed database, one mode
+# ==========================================================================
+# Repairs slew, capacitance and hold on the routed block in the mode that
+# TNR_ECO_MODE names (func or shift), reading the database that
+# TNR_ECO_INPUT names and writing eco_MODE.odb. Buffers and sizes change;
+# every other cell keeps its place. The wires of each net that the change
+# touches are removed and its global route is made again, so that
+# eco_route.tcl routes only those nets.
+#
+# The flow cannot time shift mode as sign-off does, because OpenSTA passes
+# no clock edge through a clock gate whose test enable is held at 1. Both
+# modes are therefore read here with scan_en free, as in the clock tree and
+# global route stages: shift mode then times the paths between pclk and
+# clk, which the tester drives in phase, and every scan and data input.
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/settings_route.tcl
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/stage_report.tcl
+set_thread_count $thread_count
+
+set mode $::env(TNR_ECO_MODE)
+if {![dict exists $eco_sdc_files $mode]} {
+    error "eco_repair: no constraints for mode $mode"
+}
+read_db $::env(TNR_ECO_INPUT)
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Corners and constraints
+# --------------------------------------------------------------------------
+define_corners slow fast
+source $platform_dir/liberty_suppressions.tcl
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+
+set ::clock_tree_built 1
+read_constraints [dict get $eco_sdc_files $mode]
+unset_case_analysis [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer \
+    -clock $min_clock_layer-$max_clock_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# --------------------------------------------------------------------------
+# Snapshot of the cells and nets before the change
+# --------------------------------------------------------------------------
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
+
+proc inst_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+set nets_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets_before [$net getName] [net_pins $net]
+}
+set insts_before {}
+foreach inst [$block getInsts] {
+    dict set insts_before [$inst getName] [inst_state $inst]
+}
+
+# --------------------------------------------------------------------------
+# Repair on global route parasitics
+# --------------------------------------------------------------------------
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -min
+report_worst_slack -max
+
+repair_design
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -min
+report_worst_slack -max
+
+# --------------------------------------------------------------------------
+# Wires of the touched nets
+# --------------------------------------------------------------------------
+# A net is touched when its pins changed or one of its cells changed
+# master, place or orientation. New nets have no wires yet.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_state $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+set unwired 0
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+
+set added [expr {[llength [$block getInsts]] - [dict size $insts_before]}]
+set summary [open $report_dir/eco_${mode}.txt w]
+puts $summary [format "%-32s %8d" "cells added" $added]
+puts $summary [format "%-32s %8d" "nets touched" [dict size $touched]]
+puts $summary [format "%-32s %8d" "wires removed" $unwired]
+close $summary
+puts "ECO $mode: $added cells added, [dict size $touched] nets touched, $unwired wires removed"
+
+report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -digits 1 \
+    > $report_dir/eco_${mode}_paths.txt
+write_stage_report eco_$mode
+write_db $build_dir/eco_$mode.odb
