@@ -909,7 +909,7 @@ M7. The route is taken in the following order:
    that a run repeats exactly. The result must carry no violation.
 #. Engineering change on the routed database, one session a mode, each
    with ``scan_en`` free: slew, capacitance and hold are repaired on
-   global-route parasitics with a 5 ps hold margin, first in ``func`` and
+   placement parasitics with a 5 ps hold margin, first in ``func`` and
    then in ``shift``, where the paths between ``pclk`` and ``clk`` are
    timed. Only buffers and sizes change; the wires of every net that the
    change touches are removed and the router then routes those nets alone,

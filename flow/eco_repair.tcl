@@ -13,6 +13,10 @@
 # modes are therefore read here with scan_en free, as in the clock tree and
 # global route stages: shift mode then times the paths between pclk and
 # clk, which the tester drives in phase, and every scan and data input.
+# test_mode is freed as well, because a net held constant by the case
+# analysis has no slew for the repair to see, while sign-off checks the
+# slew of every net (run clean-1: the SRAM enable gates fed from test_mode
+# at 0.57 ns).
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings_route.tcl
@@ -37,7 +41,9 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 
 set ::clock_tree_built 1
 read_constraints [dict get $eco_sdc_files $mode]
-unset_case_analysis [get_ports scan_en]
+foreach port $eco_free_ports {
+    unset_case_analysis [get_ports $port]
+}
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -73,14 +79,19 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
-# Repair on global route parasitics
+# Repair on placement parasitics
 # --------------------------------------------------------------------------
+# The global routes do not reach every pin of some nets of the routed
+# database (RSZ-0074 on the clean rebuild, net6238: 75 of 83 pins, also
+# after a fresh global route), so the resizer cannot estimate from them.
+# The repair estimates from placement instead; the global router only
+# keeps the guides of the touched nets up to date.
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
 
-repair_design
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
 set_dont_use [get_lib_cells $hold_cells]
@@ -89,7 +100,7 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
 global_connect
 
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
 
@@ -97,7 +108,10 @@ report_worst_slack -max
 # Wires of the touched nets
 # --------------------------------------------------------------------------
 # A net is touched when its pins changed or one of its cells changed
-# master, place or orientation. New nets have no wires yet.
+# master, place or orientation. New nets have no wires yet. The database
+# already drops the wires of the nets that the incremental global route
+# takes up again (all 89 touched nets in run clean-2), so the removal here
+# only guards against a net that it leaves out.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -87,6 +87,12 @@ set eco_sdc_files {
     shift constraints/tnr_shift.sdc
 }
 set eco_hold_margin_ps    5
+set eco_free_ports        {scan_en test_mode}
+
+# Placement parasitics read lower than the extracted ones: run clean-1 had
+# scan enable pins at 0.34 ns against the 0.32 ns limit at FF. Slew and
+# capacitance are repaired with this margin, in percent.
+set eco_slew_margin_pct   20
 
 # --------------------------------------------------------------------------
 # Finishing
