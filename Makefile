@@ -64,7 +64,10 @@ early: views place
 test: model-test cases-check function early check-floorplan check-floorplan-negative
 
 # Every stage from a clean checkout to GDS, then the sign-off command and the
-# own checks. Hours long, so it runs outside CI.
+# own checks. Hours long, so it runs outside CI. The own checks run whatever
+# the verdict, and the target fails if either fails.
 signoff: views finish handoff
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) checks || status=1; \
+	exit $$status
