@@ -112,15 +112,61 @@ report_worst_slack -max
 # already drops the wires of the nets that the incremental global route
 # takes up again (all 89 touched nets in run clean-2), so the removal here
 # only guards against a net that it leaves out.
+proc touch_nets {inst} {
+    upvar touched touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [inst_state $inst]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    lappend changed $inst
+    touch_nets $inst
+}
+set changed_nets [dict size $touched]
+
+# A new or moved cell can take the pin access of its neighbours, and the
+# router then stops on a pin of an untouched net (DRT-1231 on run clean-2,
+# a scan input beside a new buffer). The nets of every cell within the
+# reach below of a changed cell are routed again as well.
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round($eco_neighbour_x_um * $dbu)}]
+set reach_y [expr {round($eco_neighbour_y_um * $dbu)}]
+set bucket [expr {round(5.0 * $dbu)}]
+set buckets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+        for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+            dict lappend buckets $bx,$by $inst
+        }
+    }
+}
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+            if {![dict exists $buckets $bx,$by]} continue
+            foreach other [dict get $buckets $bx,$by] {
+                set obox [$other getBBox]
+                if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                touch_nets $other
+                incr neighbours
+            }
+        }
     }
 }
 foreach net [$block getNets] {
@@ -142,7 +188,9 @@ foreach name [dict keys $touched] {
 set added [expr {[llength [$block getInsts]] - [dict size $insts_before]}]
 set summary [open $report_dir/eco_${mode}.txt w]
 puts $summary [format "%-32s %8d" "cells added" $added]
-puts $summary [format "%-32s %8d" "nets touched" [dict size $touched]]
+puts $summary [format "%-32s %8d" "cells changed" [llength $changed]]
+puts $summary [format "%-32s %8d" "nets of changed cells" $changed_nets]
+puts $summary [format "%-32s %8d" "nets touched with neighbours" [dict size $touched]]
 puts $summary [format "%-32s %8d" "wires removed" $unwired]
 close $summary
 puts "ECO $mode: $added cells added, [dict size $touched] nets touched, $unwired wires removed"

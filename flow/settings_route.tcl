@@ -94,6 +94,10 @@ set eco_free_ports        {scan_en test_mode}
 # capacitance are repaired with this margin, in percent.
 set eco_slew_margin_pct   20
 
+# Cells this near a changed cell have their nets routed again too
+set eco_neighbour_x_um    2.0
+set eco_neighbour_y_um    0.27
+
 # --------------------------------------------------------------------------
 # Finishing
 # --------------------------------------------------------------------------
