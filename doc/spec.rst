@@ -907,16 +907,19 @@ M7. The route is taken in the following order:
 #. Antenna repair. The ASAP7 technology LEF states no antenna rules.
 #. Detailed route at a fixed count of 12 threads (8 up to run route-3), so
    that a run repeats exactly. The result must carry no violation.
-#. Engineering change on the routed database, one session a mode, each
-   with ``scan_en`` free: slew, capacitance and hold are repaired on
-   placement parasitics with a 5 ps hold margin, first in ``func`` and
-   then in ``shift``, where the paths between ``pclk`` and ``clk`` are
-   timed. Only buffers and sizes change; the wires of every net that the
-   change touches are removed and the router then routes those nets alone,
-   with the same settings. The flow cannot time shift mode with the scan
-   enable held at 1, because OpenSTA passes no clock edge through a clock
-   gate whose test enable is held; with it free, both the scan and the data
-   inputs are timed, which covers the held case.
+#. With ``make ECO=1``, an engineering change on the routed database, one
+   session a mode, each with ``scan_en`` and ``test_mode`` free: slew and
+   capacitance are repaired with a 20% margin and hold with a 5 ps margin,
+   on placement parasitics, first in ``func`` and then in ``shift``, where
+   the paths between ``pclk`` and ``clk`` are timed. Only buffers and sizes
+   change, and the global routes of the touched nets are made again. The
+   flow cannot time shift mode with the scan enable held at 1, because
+   OpenSTA passes no clock edge through a clock gate whose test enable is
+   held; with it free, both the scan and the data inputs are timed, which
+   covers the held case. Routing only the touched nets stopped twice on a
+   pin without an access point, so the change is routed whole again on its
+   global routes. The stage is off by default until it has routed clean
+   and passed sign-off.
 #. Filler cells in every row, with the taps kept and every supply pin
    connected.
 #. Extraction with the platform's rules, read once for each corner, for the
@@ -930,8 +933,11 @@ The first full-size route (run route-2) left no overflow in global route,
 with at most 42.1% of M2 and 32.5% of M3 in use. The detailed router took
 about 2.8 hours at 8 threads, brought its first-pass count of 16,457 down to
 2 by the fifth pass, and left those 2: M4 spacing between the ``rdata[0]``
-wire of band banks 0 and 1 and the top edge of the bank below. The
-iteration limit is 24 passes.
+wire of band banks 0 and 1 and the top edge of the bank below. With the
+2.16 um row gap, the clean rebuild (run clean-1) routed in 66 minutes at 12
+threads to no violation, from 17,193 in its first pass, with at most 43.9%
+of M2 and 30.8% of M3 in use at global route. The iteration limit is 24
+passes.
 
 13. Verification
 ================

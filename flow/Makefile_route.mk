@@ -57,10 +57,15 @@ $(TNR_BUILD)/eco.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/unit_paths.tcl $(ROUTE_C
 	    || (tail -20 $(TNR_BUILD)/logs/eco_route.log; exit 1)
 	@cat $(TNR_BUILD)/reports/eco_route_drc_summary.txt $(TNR_BUILD)/reports/eco_route_timing.txt
 
+# Finishing reads the routed database, or with ECO=1 the engineering
+# change on it, which has not yet routed clean (run clean-2).
+ECO          ?= 0
+FINISH_INPUT := $(if $(filter 1,$(ECO)),$(TNR_BUILD)/eco.odb,$(TNR_BUILD)/route.odb)
+
 # The GDS is merged in the same run as the final database, from its DEF.
 $(TNR_FINAL)/tnr.odb $(TNR_FINAL)/tnr.gds &: $(FLOW_DIR)/finish.tcl $(ROUTE_COMMON) \
-                                             constraints/tnr_func.sdc $(TNR_BUILD)/eco.odb
-	$(OPENROAD_RUN) $< > $(TNR_BUILD)/logs/finish.log 2>&1 \
+                                             constraints/tnr_func.sdc $(FINISH_INPUT)
+	TNR_FINISH_INPUT=$(FINISH_INPUT) $(OPENROAD_RUN) $< > $(TNR_BUILD)/logs/finish.log 2>&1 \
 	    || (tail -20 $(TNR_BUILD)/logs/finish.log; exit 1)
 	@cat $(TNR_BUILD)/reports/final_timing.txt
 

@@ -8,7 +8,8 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/stage_report.tcl
 set_thread_count $thread_count
 
-read_db $build_dir/eco.odb
+# The routed database, or the engineering change on it (make ECO=1)
+read_db [expr {[info exists ::env(TNR_FINISH_INPUT)] ? $::env(TNR_FINISH_INPUT) : "$build_dir/route.odb"}]
 set block [ord::get_db_block]
 set final_dir $build_dir/final
 file mkdir $final_dir $report_dir $build_dir/logs

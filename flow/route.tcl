@@ -1,10 +1,9 @@
 # ==========================================================================
 # route.tcl  Detailed route of tnr
 # ==========================================================================
-# The same script routes the nets that the engineering change touched
-# (TNR_ROUTE_STAGE=eco_route): the router keeps every wire in place and
-# routes the nets that have none, those that eco_repair.tcl added or
-# stripped.
+# The same script routes the block again after the engineering change
+# (TNR_ROUTE_STAGE=eco_route), on the global routes that eco_repair.tcl
+# kept up to date.
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/settings_route.tcl
@@ -43,6 +42,24 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_signal_layer-$max_signal_layer \
     -clock $min_clock_layer-$max_clock_layer
 set_thread_count $route_thread_count
+
+# The router stopped twice on DRT-1231 (a pin without an access point)
+# when it routed only the touched nets of the change (run clean-2, on scan
+# inputs and enables beside the changed cells, also with their neighbours'
+# nets stripped). Every signal wire is therefore removed, and the change
+# is routed whole on its global routes.
+if {$stage eq "eco_route"} {
+    set stripped 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr stripped
+        }
+    }
+    puts "eco_route: wires of $stripped nets removed"
+}
 
 set drc_report $report_dir/${stage}_drc.rpt
 file delete $drc_report

@@ -15,3 +15,8 @@ route-2,4c9e640,final,0.0,0.0,0.0,,,9045.9,60364
 route-3,3f26ae0,place,-9.0,-79.9,0.0,,,7828.3,49231
 route-3,3f26ae0,cts,0.0,0.0,0.0,,,8397.3,53143
 route-3,3f26ae0,global_route,0.0,0.0,0.0,0,,8478.5,53501
+clean-1,50a8d69,place,0.0,0.0,0.0,,,7931.1,49209
+clean-1,50a8d69,cts,0.0,0.0,0.0,,,8540.7,53658
+clean-1,50a8d69,global_route,0.0,0.0,0.0,0,,8644.5,54311
+clean-1,50a8d69,route,0.0,0.0,0.0,,0,8644.5,54311
+clean-1,50a8d69,final,0.0,0.0,-3.6,,,8644.5,54311
