@@ -107,7 +107,20 @@ synthesized netlist down to 26 differing registers, all fed through 9 RTL
 registers without a partner (``u_band.u_locate.u_width_fixed``, an alias
 of ``u_band.width_last``, and two entries of
 ``u_search.u_minimum.level1``), with every output and macro input passing.
-That change has not been routed.
+That change has not been routed. In ``flow/synth.tcl`` it reads as follows,
+after the arrays are mapped and before generic synthesis, where both
+``synth`` calls take ``-nordff``:
+
+.. code-block:: tcl
+
+   opt_clean
+   yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$sdff} {t:$dffe} {t:$sdffe} \
+       {t:$sdffce} {t:$adffe} {t:$aldff} {t:$aldffe}
+
+A run that kept only the registers (without ``-nordff``) left 27 registers
+differing, through 77 registers of the netlist without a partner: the
+address registers of the ``u_band.u_locate`` field tables, moved into the
+tables' read ports.
 
 4. Run clean-2: the Engineering Change
 ======================================
