@@ -143,8 +143,46 @@ routes again. Its three attempts were these.
    again in its third pass on three such pins (two scan inputs and one
    scan enable).
 #. The same change, with every signal wire removed and the block routed
-   whole again on its global routes. This attempt was still routing when
-   the record was written (first pass 17,105 violations, second 2,121).
+   whole again on its global routes: 63.9 minutes at 12 threads, 17,105
+   violations in the first pass and 0 in the seventh. The run then went
+   on with ``make -o ... signoff ECO=1`` at commit af4f42f: fill, GDS,
+   SPEF, views, sign-off and the own checks.
+
+The sign-off run of run clean-2 gave the following against run clean-1.
+
+=================================  =====================  =====================
+Item                               clean-1                clean-2 (ECO=1)
+=================================  =====================  =====================
+cells, cell area                   54,311, 8,644.5 um2    54,321, 8,646.1 um2
+router violations                  0                      0
+hold, func FF                      -3.0 ps, 1 endpoint    -1.5 ps, 1 endpoint
+hold, shift TT                     -6.8 ps, 2             met
+hold, shift FF                     -14.5 ps, 20           -6.7 ps, 15
+slew over 0.32 ns, SS / FF         15 / 85 pins           63 / 110 pins
+worst slew                         0.57 ns (SRAM enable   0.36 ns (scan enable
+                                   gates)                 pins, FF)
+=================================  =====================  =====================
+
+Run clean-2 ended SIGNOFF OPEN with 25 groups passing and rtl, slack and
+electrical open, as run clean-1 did; setup slack was +21.6 ps (clean-1:
++27.2 ps), power 23.28 mW, and the RTL comparison unchanged. The own checks
+pass on its final database (Vt mix SLVT 6.5%, RVT 64.1%; scan shift; four-
+state reset; floorplan rules 6 of 6). Their make target was stopped and the
+checks were run by their scripts, because the sub-make that ``make signoff``
+calls does not get the ``-o`` flags that held the earlier stages, and had
+started to rebuild them from the floorplan. Run clean-2's sign-off figures
+are not in ``runs/signoff.csv``, which keeps those of run clean-1.
+
+The change fixed the SRAM enable gates and the synchronizer input, but the
+whole new route lengthened the scan enable nets: the repair saw them on
+placement parasitics, which read low, and left them, while the extracted
+slew at the flops' SE pins rose to 0.34 ns at SS and 0.36 ns at FF. The
+shift-mode misses left are APB read data paths (``u_regs.response_data``
+to ``apb_prdata``, pclk to pclk) at FF, which the change's 5 ps margin on
+placement parasitics did not cover. Neither open group closes, and slew has
+more pins over, so the stage stays off by default and the recorded figures
+are those of run clean-1. The next change should repair on extracted
+parasitics.
 
 5. Sign-Off Repeated on Run clean-1
 ===================================

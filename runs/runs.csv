@@ -20,3 +20,7 @@ clean-1,50a8d69,cts,0.0,0.0,0.0,,,8540.7,53658
 clean-1,50a8d69,global_route,0.0,0.0,0.0,0,,8644.5,54311
 clean-1,50a8d69,route,0.0,0.0,0.0,,0,8644.5,54311
 clean-1,50a8d69,final,0.0,0.0,-3.6,,,8644.5,54311
+clean-2,af4f42f,eco_func,0.0,0.0,0.0,,,8645.9,54318
+clean-2,af4f42f,eco_shift,0.0,0.0,0.0,,,8646.1,54321
+clean-2,af4f42f,eco_route,0.0,0.0,0.0,,0,8646.1,54321
+clean-2,af4f42f,final,0.0,0.0,-2.4,,,8646.1,54321

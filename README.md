@@ -30,9 +30,13 @@ at 1 to 20 endpoints at FF and TT, slew on nets that the case analysis holds
 constant and on scan enable pins at FF, and the comparison with the RTL,
 where synthesis merges registers that only ever hold equal values once
 written. An engineering change stage on the routed database, which repairs
-both modes, is in the flow behind `make ECO=1`; its routing of the touched
-nets alone stopped twice on a pin without an access point (run clean-2), so
-it is off by default. A trial synthesis that keeps every register cuts the
+both modes, is in the flow behind `make ECO=1`. Routing its touched nets
+alone stopped twice on a pin without an access point, so it routes the
+block whole again; run clean-2 took the routed database of run clean-1
+through it to sign-off (commit af4f42f, 0 router violations): hold improved
+to -1.5 ps in func and -6.7 ps at 15 endpoints in shift at FF, but the new
+route left 63 scan enable pins over the slew limit at SS and 110 at FF (up
+to 0.36 ns), so neither group closes and the stage stays off by default. A trial synthesis that keeps every register cuts the
 RTL comparison's misses from 465 registers, 4 outputs and 37 macro inputs to
 26 registers; it has not been routed.
 
