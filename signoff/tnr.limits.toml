@@ -85,3 +85,11 @@ macro_mw.fakeram7_128x64 = 0.6
 [[goal]]
 figure = "bench_stripe_fill_cycles"
 max    = 6000
+
+# Outline, fixed at RTL freeze: a 3:2 rectangle whose area left by the macros,
+# their halos and the keep-out holds the routed block's standard cells at 54%.
+# The routed block of run clean-1 has 8,644.5 um2 of cells, which gives about
+# 24,960 um2; the bound leaves room for about 2% more cell area from closure.
+[[goal]]
+figure = "die_area_um2"
+max    = 25300
