@@ -35,12 +35,22 @@ opt_expr -keepdc
 opt_clean
 memory_collect
 memory_map
+opt_clean
+
+# Every register is kept, and none is moved into a read port (-nordff),
+# because merged flops and read-port address registers have no partner
+# when the netlist is compared with the RTL from arbitrary start states.
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$sdff} {t:$dffe} {t:$sdffe} {t:$sdffce} \
+    {t:$adffe} {t:$aldff} {t:$aldffe}
 
 # --------------------------------------------------------------------------
 # Generic synthesis
 # --------------------------------------------------------------------------
-synth -top $design_top -flatten -noabc -run :fine
-synth -top $design_top -flatten -noabc -run fine:check
+synth -top $design_top -flatten -noabc -nordff -run :fine
+synth -top $design_top -flatten -noabc -nordff -run fine:check
+
+# Registers that nothing reads are removed once no merge can follow.
+setattr -unset keep {t:$_*FF*}
 opt_clean -purge
 
 # --------------------------------------------------------------------------

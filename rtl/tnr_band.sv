@@ -55,6 +55,7 @@ module tnr_band (
   logic        stripe_left;
   logic        stripe_right;
   logic [11:0] window_start;
+  logic [4:0]  last_stripe;
   logic [11:0] width_last;
   logic [11:0] height_last;
   logic [11:0] height_limit;
@@ -65,11 +66,15 @@ module tnr_band (
       stripe_left  <= stripe_index == 6'd0;
       stripe_right <= stripe_index == cfg_stripes - 6'd1;
       window_start <= 12'((start_low > start_high) ? start_high : start_low);
-      width_last   <= 12'(frame_width - 13'd1);
+      last_stripe  <= 5'(cfg_stripes - 6'd1);
       height_last  <= cfg_height - 12'd1;
       height_limit <= cfg_height - 12'd6;
     end
   end
+
+  // The frame width is a whole number of stripes, so the low seven bits of
+  // the last column are always ones and are not registered.
+  assign width_last = {last_stripe, 7'h7f};
 
   // ---------------------------------------------------------------------------
   // C1 clamp and band position

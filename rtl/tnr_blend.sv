@@ -185,13 +185,19 @@ module tnr_blend #(
     end
   end
 
+  // The record holds each vector component once. Its sign extension to four
+  // bits is wiring, because a second flop would only ever copy the first.
+  logic [27:0] motion_record;
+
   always_ff @(posedge clk) begin
     if (motion_load) begin
-      mv_data <= {2'b00, frame_first && motion_first, motion_first, motion_block,
-                  motion_entry[5], motion_entry[5:3], motion_entry[2], motion_entry[2:0],
-                  motion_entry[21:6]};
+      motion_record <= {frame_first && motion_first, motion_first, motion_block, motion_entry[5:0],
+                        motion_entry[21:6]};
     end
   end
+
+  assign mv_data = {2'b00, motion_record[27:22], motion_record[21], motion_record[21:19],
+                    motion_record[18], motion_record[18:16], motion_record[15:0]};
 
   // ===========================================================================
   // Blend feed

@@ -55,7 +55,8 @@ module tnr_search_minimum #(
   // ---------------------------------------------------------------------------
 
   logic [21:0] leaf [4*GROUPS1];
-  logic [21:0] level1 [GROUPS1];
+  logic [21:0] lowest1 [GROUPS1];
+  logic [17:0] level1 [GROUPS1];
   logic valid1;
 
   always_comb begin
@@ -64,10 +65,18 @@ module tnr_search_minimum #(
     end
   end
 
+  // A winner's index is its group above its place in the group. The group
+  // part is a constant of the entry, so only the SAD and the place are held.
+  always_comb begin
+    for (int group = 0; group < GROUPS1; group++) begin
+      lowest1[group] = lowest4(leaf[4*group], leaf[4*group+1], leaf[4*group+2], leaf[4*group+3]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
       for (int group = 0; group < GROUPS1; group++) begin
-        level1[group] <= lowest4(leaf[4*group], leaf[4*group+1], leaf[4*group+2], leaf[4*group+3]);
+        level1[group] <= {lowest1[group][21:6], lowest1[group][1:0]};
       end
     end
   end
@@ -84,7 +93,7 @@ module tnr_search_minimum #(
 
   always_comb begin
     for (int i = 0; i < 4 * GROUPS2; i++) begin
-      padded1[i] = (i < GROUPS1) ? level1[i] : NONE;
+      padded1[i] = (i < GROUPS1) ? {level1[i][17:2], 4'(i), level1[i][1:0]} : NONE;
     end
     for (int i = 0; i < 4; i++) begin
       padded2[i] = (i < GROUPS2) ? level2[i] : NONE;
