@@ -61,7 +61,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
@@ -72,7 +72,8 @@
       "+test=starvation",
       "+test=errors",
       "+test=residual",
-      "+test=staging"
+      "+test=staging",
+      "+test=wide"
     ]
   },
   "spec": "doc/spec.rst",

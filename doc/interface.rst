@@ -302,6 +302,10 @@ Offset   Register          Access  Reset        Fields
 Unused register bits read as zero and ignore writes. Every register in the
 map is in the ``clk`` domain and takes its reset value on a core reset.
 
+A write of 1 to a bit of ``ERRORS`` clears it, unless an error of the same
+kind is recorded in the cycle in which the write acts. The bit then stays
+set, so that no error is lost to a clearing write.
+
 ``FRAME_TIME``, ``LINE_TIME`` and ``BLEND_CFG.SHIFT`` are staged. Their values
 take effect together when the first stripe of the next frame starts, and the
 values that the frame had been using pass to the reference side at the same
@@ -348,6 +352,14 @@ unloaded, and may be written for the stripe after next. After reset half 1 is
 active and neither half is loaded, so the first stripe uses half 0. Software
 writes the next stripe's mesh into the idle half and then sets its loaded bit.
 A stripe needs mesh rows 0 to ``(HEIGHT - 1) / 64 + 1``.
+
+A ``MESH_LOADED`` write that acts in the cycle of a swap is judged against
+the halves before the swap, as 7.1 states for every access. Setting the bit
+of the half that becomes active therefore ends with ``apb_pslverr`` = 1,
+because that half is already loaded, and the swap clears the bit. Setting
+the bit of the half that becomes idle also ends with ``apb_pslverr`` = 1,
+because that half is still active. It stays unloaded until its new mesh is
+written and its bit is set again.
 
 The noise table gives the blend weight ``k`` for each index of the blend
 (specification, section 3.4). Its entries and the other idle-only registers

@@ -326,10 +326,6 @@ class WordTest(unittest.TestCase):
         self.assertEqual(tnr.fetch_request_word(32, 96, 7), 0x706020)
         self.assertEqual(tnr.decode_fetch_request(0x706020), (32, 96, 7))
 
-    def test_fill_projection(self):
-        self.assertEqual(tnr.projected_fill_cycles(32 * 128 + 1900, 32, 128), 1900)
-        self.assertEqual(tnr.projected_fill_cycles(32 * 128 + 1900, 32, 129), 1900 + 2128)
-
 
 # ----------------------------------------------------------------------------
 # Frames

@@ -24,7 +24,6 @@ WORD_PIXELS     = 6
 PIXEL_MAX       = 1023
 NOISE_ENTRIES   = 64
 NOISE_MAX       = 64
-FILL_ROWS       = 2160
 
 MASK16          = 0xFFFF
 MASK32          = 0xFFFFFFFF
@@ -833,20 +832,3 @@ def fetch_request_word(count, x, row):
 def decode_fetch_request(word):
     """(count, x, row) of a fetch_data word."""
     return word & 0xFF, (word >> 8) & 0xFFF, (word >> 20) & 0xFFF
-
-
-# ----------------------------------------------------------------------------
-# Throughput figure
-# ----------------------------------------------------------------------------
-
-def projected_fill_cycles(measured_cycles, rows, row_period, target_rows=FILL_ROWS):
-    """Fill cycles of a stripe projected to 2,160 rows.
-
-    ``measured_cycles`` (T) counts the cycles of one stripe from the first
-    input pixel accepted to the last output pixel accepted, ``rows`` (H) is
-    its row count and ``row_period`` (T_row) its worst steady row period in
-    cycles. The figure is T + (2160 - H) * T_row - 2160 * 128, the cycles
-    that a 2,160-row stripe would take beyond one per pixel if every added
-    row ran at T_row. The limit is 6,000.
-    """
-    return measured_cycles + (target_rows - rows) * row_period - target_rows * STRIPE_WIDTH

@@ -10,19 +10,18 @@ module tnr_tb;
   // Constants
   // ===========================================================================
 
-  localparam int PIXEL_LINES  = 4096;
-  localparam int REF_LINES    = 2048;
-  localparam int RECORD_WORDS = 4096;
+  localparam int PIXEL_LINES  = 36864;
+  localparam int REF_LINES    = 36864;
+  localparam int RECORD_WORDS = 16384;
   localparam int MESH_WORDS   = 1024;
   localparam int GYRO_WORDS   = 1024;
   localparam int CASE_WORDS   = 512;
   localparam int MAX_STRIPES  = 128;
   localparam int DMA_LATENCY  = 256;
   localparam int QUEUE_DEPTH  = 64;
-  localparam int CYCLE_LIMIT  = 400000;
+  localparam int GYRO_NEVER   = 1 << 30;
   localparam int STALL_LIMIT  = 40000;
   localparam int APB_WAIT_MAX = 400;
-  localparam int FILL_ROWS    = 2160;
 
   localparam logic [11:0] ID          = 12'h000;
   localparam logic [11:0] CTRL        = 12'h004;
@@ -62,6 +61,13 @@ module tnr_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // A direct cast of $realtime gives whole time units in this simulator,
+  // so it is read into a real first.
+  function automatic longint time_ps();
+    real now = $realtime;
+    return longint'(now * 1000.0 + 0.5);
+  endfunction
 
   // ===========================================================================
   // Block under test
@@ -175,6 +181,13 @@ module tnr_tb;
       finish_run();
   endtask
 
+  // Text of a condition, without the padding that a ?: of literals gets
+  function automatic string choose(input bit condition, input string when_true, input string when_false);
+    if (condition)
+      return when_true;
+    return when_false;
+  endfunction
+
   function automatic int total_errors();
     int sum = errors;
     foreach (check_errors[i])
@@ -272,6 +285,9 @@ module tnr_tb;
   logic [63:0]  mesh_mem    [MESH_WORDS];
   logic [95:0]  gyro_mem    [GYRO_WORDS];
 
+  string case_root   = "tests/cases";
+  int    cycle_limit = 400000;
+
   int stripes, height, width, frames, segments;
   int frame_pixels, stripe_pixels, stripe_records, frame_records, mesh_nodes;
   int seg_first_frame [8];
@@ -280,7 +296,7 @@ module tnr_tb;
   int seg_gyro_count  [8];
 
   task automatic load_case();
-    string dir = {"tests/cases/", test_name, "/"};
+    string dir = {case_root, "/", test_name, "/"};
 
     $readmemh({dir, "case.hex"}, case_word);
     $readmemh({dir, "cur.hex"},  cur_mem);
@@ -312,6 +328,7 @@ module tnr_tb;
       $display("BENCH FAIL");
       $finish;
     end
+    cycle_limit = 2 * frames * frame_pixels + 400000;
     $display("case %s: %0d x %0d pixels, %0d frames in %0d segments", test_name, width, height, frames, segments);
   endtask
 
@@ -426,8 +443,41 @@ module tnr_tb;
   bit src_jump     = 1'b0;
   int src_accepted = 0;
   int src_discard_end = -1;
+  int src_hold_at  = -1;
+
+  // A timed offer drives the held pixel on a clk edge counted from the pclk
+  // edge that raises an APB request, so that the pixel and the access reach
+  // the core a fixed number of cycles apart. Offsets before the request are
+  // needed too, so the edge is predicted from the clk period and checked
+  // against the edge actually seen.
+  bit         timed_armed     = 1'b0;
+  longint     timed_launch_ps = 0;
+  int         timed_offset    = 0;
+  logic [2:0] timed_flip      = '0;
+  int         timed_edge      = -1;
+  int         timed_anchor    = -1;
+  int         timed_driven    = -1;
+  int         timed_taken     = -1;
+  longint     edge_ps         = 0;
+  longint     period_ps       = 1;
 
   always @(posedge clk) begin
+    automatic longint now_ps    = time_ps();
+    automatic bit     timed_now = 1'b0;
+
+    period_ps = now_ps - edge_ps;
+    edge_ps   = now_ps;
+    if (timed_armed) begin
+      if (timed_edge < 0) begin
+        timed_edge = cycle + int'((timed_launch_ps - now_ps) / period_ps) + timed_offset;
+        if (timed_edge < cycle)
+          fail($sformatf("timed offer: offset %0d is already past", timed_offset));
+      end
+      if (timed_anchor < 0 && now_ps > timed_launch_ps)
+        timed_anchor = cycle;
+      timed_now = timed_driven < 0 && cycle == timed_edge;
+    end
+
     if (pix_in_tvalid && pix_in_tready) begin
       if (src_pos >= src_discard_end) begin
         if (src_pos % stripe_pixels == 0 && stripe_in_first[src_pos / stripe_pixels] < 0)
@@ -435,6 +485,10 @@ module tnr_tb;
         if (src_pos % frame_pixels == 0 && frame_in_first[src_pos / frame_pixels] < 0)
           frame_in_first[src_pos / frame_pixels] = cycle;
       end
+      if (timed_driven >= 0 && timed_taken < 0)
+        timed_taken = cycle;
+      if (window_open)
+        window_in++;
       src_accepted++;
       progress_cycle = cycle;
       src_pos++;
@@ -447,11 +501,18 @@ module tnr_tb;
     end
 
     if (!pix_in_tvalid || pix_in_tready) begin
-      if (src_pos < src_end && !chance(src_gap_pct)) begin
+      if (timed_now && src_pos != src_hold_at)
+        fail($sformatf("timed offer: the source is at pixel %0d, not held at %0d", src_pos, src_hold_at));
+      if (src_pos < src_end && (timed_now || (src_pos != src_hold_at && !chance(src_gap_pct)))) begin
         automatic logic [2:0] bits = sideband(src_pos);
         foreach (sideband_error_at[i])
           if (sideband_error_at[i] == src_pos)
             bits ^= sideband_error_bits[i][2:0];
+        if (timed_now) begin
+          bits ^= timed_flip;
+          timed_driven = cycle;
+          src_hold_at  = -1;
+        end
         pix_in_tvalid <= 1'b1;
         pix_in_tdata  <= {6'd0, cur_pixel(src_pos)};
         pix_in_tuser  <= bits[1:0];
@@ -461,6 +522,8 @@ module tnr_tb;
       end else begin
         pix_in_tvalid <= 1'b0;
       end
+    end else if (timed_now) begin
+      fail("timed offer: an earlier pixel is still waiting on the port");
     end
   end
 
@@ -473,6 +536,17 @@ module tnr_tb;
   int out_stall   = 0;
   int out_checked = 0;
   int out_wrong   = 0;
+
+  // Power window over the steady rows of stripe 0
+  localparam int WINDOW_MARGIN_ROWS = 64;
+
+  bit  window_open      = 1'b0;
+  int  window_from      = -1;
+  int  window_to        = -1;
+  int  window_out       = 0;
+  int  window_in        = 0;
+  real window_from_ns   = 0.0;
+  real window_to_ns     = 0.0;
 
   always @(posedge clk) begin
     if (core_reset_settled) begin
@@ -498,6 +572,19 @@ module tnr_tb;
                          pix_out_tdata, pix_out_tuser, pix_out_tlast, expected, bits[1:0], bits[2]));
         end
         out_checked++;
+        if (window_open)
+          window_out++;
+        if (stripe == 0 && height >= 4 * WINDOW_MARGIN_ROWS) begin
+          if (in_stripe == WINDOW_MARGIN_ROWS * 128) begin
+            window_open    = 1'b1;
+            window_from    = cycle;
+            window_from_ns = $realtime;
+          end else if (in_stripe == (height - WINDOW_MARGIN_ROWS) * 128) begin
+            window_open  = 1'b0;
+            window_to    = cycle;
+            window_to_ns = $realtime;
+          end
+        end
         stripe_out_last[stripe] = cycle;
         if (in_stripe % 128 == 0) begin
           if (in_stripe / 128 >= 8 && stripe_row_start[stripe] >= 0
@@ -729,7 +816,7 @@ module tnr_tb;
     if (core_reset_settled) begin
       gyro_pos  = seg_gyro_first[reset_target];
       gyro_end  = gyro_pos + 1;
-      gyro_base = CYCLE_LIMIT;
+      gyro_base = GYRO_NEVER;
     end
 
     if (!gyro_valid || sent || core_reset_settled) begin
@@ -954,6 +1041,7 @@ module tnr_tb;
   int mesh_delay_stripe = -1;
   int loaded_writes     = 0;
   int mesh_late_start   = -1;
+  int enable_cycle [8]  = '{default: -1};
 
   task automatic configure(input int seg);
     int first = seg_first_frame[seg];
@@ -966,7 +1054,7 @@ module tnr_tb;
 
     // Samples flow once the shift is set, timed ones counted from the enable
     gyro_end  = seg_gyro_first[seg] + seg_gyro_count[seg];
-    gyro_base = CYCLE_LIMIT;
+    gyro_base = GYRO_NEVER;
 
     for (int i = 0; i < 64; i++)
       reg_write(NOISE + 12'(4 * i), case_word[256 + i]);
@@ -1093,7 +1181,8 @@ module tnr_tb;
   endtask
 
   task automatic enable_segment(input int seg);
-    gyro_base = cycle;
+    gyro_base          = cycle;
+    enable_cycle[seg]  = cycle;
     reg_write(CTRL, 32'd1);
     progress_cycle = cycle;
     $display("segment %0d: enabled at cycle %0d", seg, cycle);
@@ -1116,8 +1205,6 @@ module tnr_tb;
   // Run summary
   // ===========================================================================
 
-  int figure_fill = 0;
-
   function automatic bit first_after_enable(input int stripe);
     for (int s = 0; s < segments; s++)
       if (stripe == seg_first_frame[s] * stripes)
@@ -1125,45 +1212,61 @@ module tnr_tb;
     return 1'b0;
   endfunction
 
+  function automatic int segment_of(input int stripe);
+    for (int s = segments - 1; s >= 0; s--)
+      if (stripe >= seg_first_frame[s] * stripes)
+        return s;
+    return 0;
+  endfunction
+
+  // The fill of a stripe is its time beyond one cycle a pixel, from the later
+  // of its first offered pixel and the previous stripe's last output, or from
+  // the start of the CTRL.ENABLE write for the first stripe after it, to its
+  // own last output pixel or record.
   task automatic stripe_report(input bit print_figure);
-    int worst      = -2147483647;
-    int worst_from = -2147483647;
+    int worst = -2147483647;
     for (int g = 0; g < frames * stripes && g < MAX_STRIPES; g++) begin
       int last_out = stripe_out_last[g] > stripe_mv_last[g] ? stripe_out_last[g] : stripe_mv_last[g];
       int start    = stripe_offer[g];
-      int row_time = stripe_row_worst[g] > 128 ? stripe_row_worst[g] : 128;
-      int period, from_first, fill, fill_from_first;
+      bit enabled  = first_after_enable(g);
+      int period, fill;
 
       if (stripe_in_first[g] < 0 || stripe_out_last[g] < 0 || stripe_mv_last[g] < 0)
         continue;
-      if (g > 0 && stripe_out_last[g - 1] >= 0 && stripe_mv_last[g - 1] >= 0) begin
+      if (enabled) begin
+        if (enable_cycle[segment_of(g)] > start)
+          start = enable_cycle[segment_of(g)];
+      end else if (stripe_out_last[g - 1] >= 0 && stripe_mv_last[g - 1] >= 0) begin
         int previous = stripe_out_last[g - 1] > stripe_mv_last[g - 1] ? stripe_out_last[g - 1] : stripe_mv_last[g - 1];
         if (previous > start && previous < last_out)
           start = previous;
       end
-      period          = last_out - start;
-      from_first      = last_out - stripe_in_first[g];
-      fill            = period + (FILL_ROWS - height) * row_time - FILL_ROWS * 128;
-      fill_from_first = from_first + (FILL_ROWS - height) * row_time - FILL_ROWS * 128;
-      $display("stripe %3d: %6d cycles from its start, %6d from its first input, worst steady row %4d, fill %5d (%5d from first input)",
-               g, period, from_first, stripe_row_worst[g], fill, fill_from_first);
-
-      // The first stripe after an enable also carries the block's start-up
-      if (first_after_enable(g)) begin
-        $display("stripe %3d: first after the enable, left out of the figure", g);
-        continue;
-      end
+      period = last_out - start;
+      fill   = period - height * 128;
+      $display("stripe %3d: %7d cycles from its %s, worst steady row %4d cycles, fill %5d cycles",
+               g, period, choose(enabled, "CTRL.ENABLE write", "start"), stripe_row_worst[g], fill);
       if (fill > worst)
         worst = fill;
-      if (fill_from_first > worst_from)
-        worst_from = fill_from_first;
     end
     if (print_figure) begin
-      $display("worst projected fill after the first stripe: %0d cycles from the stripe start, %0d from the first input pixel",
-               worst, worst_from);
+      $display("worst fill over %0d stripes of %0d rows: %0d cycles", frames * stripes, height, worst);
       $display("FIGURE stripe_fill_cycles %0d", worst);
-      figure_fill = worst;
     end
+  endtask
+
+  task automatic window_report();
+    real duty_out, duty_in;
+    if (window_from < 0 || window_to <= window_from) begin
+      fail("power window: stripe 0 never reached its closing row");
+      return;
+    end
+    duty_out = 100.0 * window_out / (window_to - window_from);
+    duty_in  = 100.0 * window_in / (window_to - window_from);
+    $display("power window: output rows %0d to %0d of stripe 0, %0.1f to %0.1f ns, %0d cycles, output duty %0.2f%%, input duty %0.2f%%",
+             WINDOW_MARGIN_ROWS, height - WINDOW_MARGIN_ROWS, window_from_ns, window_to_ns,
+             window_to - window_from, duty_out, duty_in);
+    $display("FIGURE steady_from_ns %0d", int'($ceil(window_from_ns)));
+    $display("FIGURE steady_to_ns %0d", int'($floor(window_to_ns)));
   endtask
 
   task automatic finish_run();
@@ -1182,8 +1285,8 @@ module tnr_tb;
   endtask
 
   always @(posedge clk)
-    if (cycle > CYCLE_LIMIT) begin
-      fail($sformatf("watchdog: run longer than %0d cycles", CYCLE_LIMIT));
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
       finish_run();
     end
 
@@ -1210,6 +1313,7 @@ module tnr_tb;
     wait_segment(0);
     end_checks();
     stripe_report(1'b1);
+    window_report();
   endtask
 
   task automatic run_backpressure();
@@ -1275,8 +1379,7 @@ module tnr_tb;
     if (src_pos < src_jump_pos && src_jump)
       fail("source never reached the new frame");
 
-    // Pixels discarded while resynchronizing have no position to check
-    end_checks(32'd0, 32'hFFFFFFFE);
+    end_checks();
     stripe_report(1'b0);
   endtask
 
@@ -1511,6 +1614,204 @@ module tnr_tb;
   endtask
 
   // ===========================================================================
+  // Collisions
+  // ===========================================================================
+
+  // After eight idle pclk cycles the crossing is free, so it takes the access
+  // on the first edge that sees PSEL, 10 ns after the edge taken here. The
+  // trials count their offsets from the first clk edge after that one (A).
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input int offset, input logic [2:0] flip,
+                              output logic [31:0] rdata, output bit error);
+    bit done;
+
+    apb_lock();
+    wait_pclk(8);
+    timed_launch_ps = time_ps() + 10000;
+    timed_offset    = offset;
+    timed_flip      = flip;
+    timed_edge      = -1;
+    timed_anchor    = -1;
+    timed_driven    = -1;
+    timed_taken     = -1;
+    timed_armed     = 1'b1;
+    apb_cycle(write, address, wdata, 4'hF, rdata, error, done);
+    apb_unlock();
+
+    while (timed_driven < 0 || timed_anchor < 0)
+      @(posedge clk);
+    timed_armed = 1'b0;
+    if (!done)
+      fail($sformatf("collision: access to %h did not end", address));
+    if (timed_anchor != timed_edge + 1 - offset)
+      fail($sformatf("collision: request seen from edge %0d, predicted %0d", timed_anchor,
+                     timed_edge + 1 - offset));
+  endtask
+
+  function automatic string edge_name(input int offset);
+    return $sformatf("A%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // Holds the source at column 48 of the next row, where the input takes
+  // every offered pixel at once
+  task automatic hold_mid_row();
+    src_hold_at = (src_pos / 128 + 1) * 128 + 48;
+    while (src_pos != src_hold_at || pix_in_tvalid)
+      @(posedge clk);
+  endtask
+
+  // A pixel with a wrong tlast, taken on edge A + offset, where A is the first
+  // clk edge after the request, against a read of ERRORS or a clearing write.
+  // Returns PIX_SIDEBAND as read in or after the access.
+  task automatic errors_trial(input bit write, input int offset, output bit flag);
+    logic [31:0] rdata;
+    bit          error;
+
+    reg_write(ERRORS, 32'h3);
+    reg_expect(ERRORS, 32'h0);
+    hold_mid_row();
+    timed_access(write, ERRORS, 32'h1, offset, 3'b100, rdata, error);
+    while (timed_taken < 0)
+      @(posedge clk);
+    if (timed_taken != timed_edge + 1)
+      fail($sformatf("collision: flagged pixel offered on edge %0d taken on edge %0d", timed_edge, timed_taken));
+    if (error)
+      fail("collision: ERRORS access ended with PSLVERR");
+    if (write)
+      reg_read(ERRORS, rdata);
+    if (rdata[31:1] != 0)
+      fail($sformatf("collision: ERRORS reads %h, only PIX_SIDEBAND may be set", rdata));
+    flag = rdata[0];
+    $display("collision: ERRORS %s, flagged pixel at %s: PIX_SIDEBAND %b", choose(write, "cleared", "read"),
+             edge_name(offset), flag);
+  endtask
+
+  // A clearing write meets the set on the offset after the last one whose
+  // error a read still sees, because reads and writes act in the same cycle.
+  task automatic errors_collision();
+    int  seen = -9;
+    bit  flag;
+
+    for (int offset = -8; offset <= 8; offset++) begin
+      errors_trial(1'b0, offset, flag);
+      if (!flag)
+        break;
+      seen = offset;
+    end
+    if (seen < -8 || seen >= 8) begin
+      fail($sformatf("collision: no read boundary for ERRORS between A-8 and A+8 (last seen at %0d)", seen));
+      return;
+    end
+
+    errors_trial(1'b1, seen, flag);
+    if (flag)
+      fail("collision: an error set one cycle before the clearing write stayed set");
+    errors_trial(1'b1, seen + 1, flag);
+    if (!flag)
+      fail("collision: an error set in the cycle of the clearing write was lost");
+    errors_trial(1'b1, seen + 2, flag);
+    if (!flag)
+      fail("collision: an error set after the clearing write was lost");
+    reg_write(ERRORS, 32'h1);
+  endtask
+
+  // The first pixel of a stripe offered on edge A + offset, against a read
+  // of STATUS or a write of MESH_LOADED. The pixel starts the stripe, and
+  // with it the mesh swap, a fixed number of cycles later.
+  task automatic swap_trial(input int stripe, input bit write, input logic [31:0] wdata, input int offset,
+                            output logic [31:0] rdata, output bit error);
+    int first = stripe * stripe_pixels;
+
+    src_hold_at = first;
+    while (src_pos != first || pix_in_tvalid)
+      @(posedge clk);
+    while (out_pos < first || mv_pos < stripe * stripe_records || loaded_writes <= stripe)
+      @(posedge clk);
+    wait_clk(64);
+    timed_access(write, write ? MESH_LOADED : STATUS, wdata, offset, 3'b000, rdata, error);
+    if (timed_driven != timed_edge)
+      fail($sformatf("collision: first pixel of stripe %0d offered on edge %0d, not %0d", stripe,
+                     timed_driven, timed_edge));
+  endtask
+
+  task automatic swap_read(input int stripe, input int offset, output bit earlier);
+    logic [31:0] rdata;
+    bit          error;
+    swap_trial(stripe, 1'b0, 32'd0, offset, rdata, error);
+    if (error)
+      fail("collision: STATUS read ended with PSLVERR");
+    earlier = rdata[1] != stripe[0];
+    $display("collision: STATUS read, first pixel of stripe %0d at %s: ACTIVE %b, %s the swap", stripe,
+             edge_name(offset), rdata[1], choose(earlier, "before", "after"));
+  endtask
+
+  // The stripe's swap makes half (stripe & 1) active and clears its loaded
+  // bit, and leaves the other half idle and unloaded.
+  task automatic swap_write(input int stripe, input bit entering, input int offset);
+    int          half = entering ? stripe & 1 : (stripe + 1) & 1;
+    logic [31:0] rdata;
+    bit          error;
+
+    swap_trial(stripe, 1'b1, 32'(1 << half), offset, rdata, error);
+    $display("collision: MESH_LOADED bit %0d (%s half), first pixel of stripe %0d at %s: PSLVERR %b", half,
+             choose(entering, "entering", "leaving"), stripe, edge_name(offset), error);
+    if (!error)
+      fail($sformatf("collision: MESH_LOADED bit %0d set at the swap of stripe %0d ended without PSLVERR",
+                     half, stripe));
+    reg_read(STATUS, rdata);
+    if (rdata[1] != stripe[0] || rdata[2 + half])
+      fail($sformatf("collision: STATUS %h after the swap of stripe %0d, expected ACTIVE %0d and half %0d unloaded",
+                     rdata, stripe, stripe & 1, half));
+  endtask
+
+  // The bisection finds the first offset whose read still sees the half
+  // before the swap. Writes are then placed on that offset and the three
+  // after it, which covers a write that acts up to three cycles after a read.
+  // The leaving half starts one offset later, because a write that acts after
+  // the swap may rightly set the bit of the half just made idle.
+  task automatic mesh_collision();
+    int stripe = src_pos / stripe_pixels + 1;
+    int low    = -8;
+    int high   = 8;
+    bit flag;
+
+    // Two ends, four halvings and seven writes
+    if (stripe + 13 > stripes) begin
+      fail($sformatf("collision: 13 stripe starts needed from stripe %0d, the case has %0d stripes", stripe, stripes));
+      return;
+    end
+
+    swap_read(stripe++, low, flag);
+    if (flag)
+      fail("collision: the earliest offer was not seen by the STATUS read");
+    swap_read(stripe++, high, flag);
+    if (!flag)
+      fail("collision: the latest offer was already seen by the STATUS read");
+    while (high - low > 1) begin
+      int middle = (high + low) >>> 1;
+      swap_read(stripe++, middle, flag);
+      if (flag)
+        high = middle;
+      else
+        low = middle;
+    end
+
+    for (int offset = high; offset <= high + 3; offset++)
+      swap_write(stripe++, 1'b1, offset);
+    for (int offset = high + 1; offset <= high + 3; offset++)
+      swap_write(stripe++, 1'b0, offset);
+  endtask
+
+  task automatic run_wide();
+    start_segment(0);
+    errors_collision();
+    mesh_collision();
+    wait_segment(0);
+    end_checks();
+    stripe_report(1'b0);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -1518,6 +1819,7 @@ module tnr_tb;
     int seed = 1;
 
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
@@ -1542,6 +1844,7 @@ module tnr_tb;
       "errors":       run_errors();
       "residual":     run_residual();
       "staging":      run_staging();
+      "wide":         run_wide();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
