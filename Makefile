@@ -63,10 +63,14 @@ early: views place
 
 test: model-test cases-check function early check-floorplan check-floorplan-negative
 
+# Feed points of the drop analysis, from the final database's M9 straps
+$(TNR_BUILD)/power_sources.toml: scripts/power_sources.py $(TNR_BUILD)/final/tnr.odb
+	$(OPENROAD) -python -no_splash -exit $< $(TNR_BUILD)/final/tnr.odb $@
+
 # Every stage from a clean checkout to GDS, then the sign-off command and the
 # own checks. Hours long, so it runs outside CI. The own checks run whatever
 # the verdict, and the target fails if either fails.
-signoff: views finish handoff
+signoff: views finish handoff $(TNR_BUILD)/power_sources.toml
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) checks || status=1; \

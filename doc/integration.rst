@@ -104,10 +104,15 @@ Description. The points below are those that a driver most easily gets wrong:
 6. Power
 ========
 
-The grid uses M1 and M2 rails, M9 straps at a pitch of 2.7 um and an M8 and
-M9 ring, with the supply pins on M9. The chip's grid connects to the M9 pins
-and must contact every M9 strap along its length, because the block has no
-horizontal strap above its rails to spread current between straps. For the static drop analysis the
-SRAMs are counted at 0.9 mW for each 256 x 64 and 0.6 mW for each 128 x 64 at
-full load. The drop limit of 3% applies to this block's own grid and has to
-be shared with the chip's grid, since their drops add.
+The grid uses M1 and M2 rails, an M8 copy of every rail and of every SRAM
+supply pin, M9 straps 0.8 um wide at a pitch of 2.7 um for each net, and an
+M8 and M9 ring. The supply pins lie on the centre line of each M9 strap. The
+chip's grid feeds the block at points on its M9 straps, at most 50 um apart
+in x and in y for each net, with the VDD points offset from the VSS points
+by 25 um in both directions. The M8 copies carry the current between the
+straps, so the chip need not contact each strap along its length. The
+points that the drop analysis assumes are listed in the sign-off
+configuration (``signoff/tnr_power_sources.toml``). For the static drop
+analysis the SRAMs are counted at 0.9 mW for each 256 x 64 and 0.6 mW for
+each 128 x 64 at full load. The drop limit of 3% applies to this block's own
+grid and has to be shared with the chip's grid, since their drops add.

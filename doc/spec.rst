@@ -53,8 +53,9 @@ Registers              ``tnr_regs``      none             3,000
 Ports, gates, syncs    various           none             4,000
 =====================  ================  ==============  =======
 
-SRAMs, clock gates and synchronizers sit behind the wrappers
-``tnr_sram_128x64``, ``tnr_sram_256x64``, ``tnr_clock_gate`` and ``tnr_sync``.
+SRAMs and synchronizers sit behind the wrappers ``tnr_sram_128x64``,
+``tnr_sram_256x64`` and ``tnr_sync``. Clock gates are not instantiated in the
+RTL, because synthesis infers them from the register enables (section 10).
 The SRAM models read as the kit's memories do: read data is valid only in the
 cycle after a read, and no unit relies on the output after a write or an idle
 cycle. Datapath registers carry no reset. Control registers have a
@@ -68,9 +69,13 @@ standard cells at radii 2 x 2 (25 candidates) and 50,406 at 1 x 1 (9
 candidates), so the radii are 1 x 1, the value nearest the planned 50,000
 cells. The search grew by about 610 cells a candidate in unit synthesis, and
 the pair buffer came out near 10,000 cells, against 3,000 planned, because
-every reader keeps a queue of three words. After the timing fixes the
-netlist holds 51,537 standard cells, of which 11,529 are flip-flops and
-11,734 buffers and inverters. Most of the inverters restore the polarity at
+every reader keeps a queue of three words. The netlist of the frozen
+RTL holds 52,185 standard cells, of which 11,556 are flip-flops and 10,397
+buffers and inverters. Synthesis keeps every register as the RTL declares
+it, and the RTL holds each stored value once, so that the netlist compares
+register by register with the RTL. The block-motion record, for example,
+holds each vector component once, and its sign extension in ``mv_data`` is
+wiring. Most of the inverters restore the polarity at
 a flop output, because the kit's flops that have a scan twin give only QN.
 
 3. Arithmetic
@@ -269,7 +274,10 @@ first output row then follows its input row by about 10 rows (1,280 cycles),
 because the search lags the writes by ``SEARCH_RADIUS_Y`` rows and 16 cycles
 and the blend waits for a whole block row. The fill is therefore about 1,900
 cycles a stripe, against the limit of 6,000, and a steady row takes 128
-cycles.
+cycles. The bench measures 1,747 cycles for the first stripe after
+``CTRL.ENABLE`` and 1,702 for the next, both of 2,160 rows (run
+function-2). A bench assertion confirms 7 cycles from coordinate to warped
+pixel for every pixel.
 
 5. Coordinate generator
 =======================
@@ -403,7 +411,10 @@ A probe takes three cycles: address register, macro read, capture register.
 The shared multiplier has four stages (nibble products, byte sums, product,
 shift and add), so each pass returns four cycles after it is issued.
 ``rot`` is the difference of the two sides' orientations. In steady state a
-rotation takes at most 108 cycles, and at a stripe start at most 141.
+rotation takes at most 108 cycles, and at a stripe start at most 141. The runs ``staging`` and ``starvation``, whose rows lie 2.6 or more
+gyro samples apart, measure rows of up to 320 and 358 cycles, so the row
+rate of 128 cycles holds only while consecutive rows lie at most two samples
+apart, as in the product.
 
 7. Reference band buffer
 ========================
@@ -732,8 +743,14 @@ lockup latch. Each clock has its own active-low reset (``rst_n`` and
 a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
 
 In ``shift`` mode ``test_mode`` and ``scan_en`` are 1. Full scan uses 12
-chains, balanced to within one flop. Clock gates are inferred from register
-enables in synthesis and take ``scan_en`` on their test enable. While
+chains, balanced to within one flop. Synthesis infers one clock gate
+(``ICGx1_ASAP7_75t_R``) for every register enable that loads at least four
+flip-flops, and the enable drives the gate's ``ENA`` pin. Smaller groups
+keep a hold multiplexer at each flop. The test enable ``SE`` of every
+inferred gate is tied to ``scan_en``, so every gated clock runs during
+shift. The gates are named ``clock_gate_N``. The netlist holds 196, of which
+the floorplan removes the 4 whose enable is constant, and the rest are sized
+to ``ICGx3`` before the clock tree is built. While
 ``test_mode`` is 1 the SRAM chip enables are held low.
 
 11. Floorplan
@@ -742,33 +759,46 @@ enables in synthesis and take ``scan_en`` on their test enable. While
 11.1 Outline
 ------------
 
-The outline is a rectangle of 3:2, sized from the cell area of the scan
-netlist. That area is taken from the synthesized netlist with every flop
-counted at the area of its scan twin. Another 15% is allowed for the clock
-tree, hold buffers and repair, and the cells are to fill 54% of the area
-left by the macros, their 2 um halos and the keep-out. The outline is
-derived in the following table, from the netlist of run full-4.
+The outline is a rectangle of 3:2. Its free area, the core less the
+macros, their 2 um halos and the keep-out, is sized so that the standard
+cells of the routed block fill 54% of it. The routed cell area counts the
+clock tree, hold and repair buffers, and leaves out taps, fill and decap,
+as sign-off's cell area does. It is predicted from the cell area of the
+scan netlist, which is taken from the synthesized netlist with every flop
+counted at the area of its scan twin, times the growth from the scan
+netlist to the routed block that run clean-1 measured. The outline is
+derived in the following table.
 
-=========================================  ================
-Item                                       Value
-=========================================  ================
-Scan netlist cell area                     7,964 um2
-With 15% for tree and repair               9,159 um2
-Free area at 54%                           16,960 um2
+=========================================  ================  ==============
+Item                                       Value             Source
+=========================================  ================  ==============
+Scan netlist cell area, run clean-1        8,079.0 um2       floorplan
+Routed cell area, run clean-1              8,644.5 um2       sign-off
+Growth, scan netlist to routed block       1.070
+Scan netlist cell area at RTL freeze       8,145.0 um2       floorplan
+Predicted routed cell area                 8,715 um2
+Free area at 54%                           16,139 um2
 Ten macros                                 5,317 um2
-Core, with halos and keep-out as blocked   192.942 x 127.170 um
-Die, with 2.16 um core margin              197.262 x 131.490 um
+Core, with halos and keep-out as blocked   189.702 x 125.010 um
+Die, with 2.16 um core margin              194.022 x 129.330 um
+Die area                                   25,093 um2
 Planned utilization of the free area       54.0%
-=========================================  ================
+=========================================  ================  ==============
 
 The halos and the keep-out are counted by the area that they really block
 inside the core, because the macros sit flush with the core edge, and the
 rows of each macro column stand 2.16 um apart (section 11.2), so that their
-halos block that gap as well. The RTL is frozen with the netlist of run
-full-4, and the flow settings carry its scan cell area of 7,964 um2, so the
-die of 197.262 x 131.490 um (25,938 um2) stays for later netlists. (Before
-the row gap, the same derivation gave 196.56 x 131.22 um.) An RTL change after the freeze needs a reason
-from a report, a review or a failing test.
+halos block that gap as well. Core width and height are rounded up to whole
+sites and rows, which leaves the free area 3 um2 over the target.
+
+The 3,867 taps (about 113 um2) are left out of the figure, so the cells
+with taps fill about 0.7 points more. The 15% reserve of the first outline
+was an estimate made before any block was routed, and it left run clean-1
+at 51.0%. The flow settings carry the frozen scan cell area and the growth,
+so later netlists keep the outline. The floorplan check holds the placed
+design to this derivation, and the final database to 54% within one point.
+An RTL change after the freeze needs a reason from a report, a review or a
+failing test.
 
 11.2 Macros
 -----------
@@ -810,29 +840,79 @@ M6 and M7 may cross it.
 11.4 Power grid
 ---------------
 
-The grid has M1 and M2 rails on every row and M9 straps across the core,
-joined by via stacks, with the supply pins on M9. M8 forms a ring with M9 in
-the core margin. Straps of M8 over the rows were tried first, as the plan
-had them, but M8 runs parallel to the rails, and pdngen then drops every
-stack from a rail to M9 that would pass within spacing of an M8 strap of the
-other net, which left 75 rail channels off the grid. The M9 straps are
-0.24 um wide at a pitch of 2.7 um, so that every macro and every channel is
-crossed by a strap of each net, which drops a via stack onto the rails and
-the macros' M4 supply pins. Each stack has one cut a level. A full-width
-array closed six M3 tracks at every strap and put V6 and V8 cuts closer than
-the deck allows, and the halved pitch makes up for the resistance of the
-single cuts. The flow's own estimate of the worst drop, at TT with uniform
-activity, is 1.57% of VDD. It is not a sign-off figure.
+The grid has M1 and M2 rails on every row, an M8 copy of every rail, and M9
+straps across the core, joined by via stacks, with the supply pins on M9. M8
+and M9 also form a ring in the core margin. The chip feeds each supply net
+only at points on its M9 straps, so the grid must carry current sideways
+between the straps as well as along them. The layers are given in the
+following table.
+
+======  ============================================  ========  =============
+Layer   Shape                                         Width     Pitch per net
+======  ============================================  ========  =============
+M1, M2  rail on every row boundary                    0.018 um  0.54 um
+M8      copy of every M2 rail                         0.18 um   0.54 um
+M8      copy of every macro M4 supply pin             0.18 um   0.768 um
+M9      strap, VDD and VSS 1.35 um apart              0.8 um    2.7 um
+M8, M9  ring, 0.3 um apart and 0.6 um from the core   0.5 um
+======  ============================================  ========  =============
+
+Every crossing of an M9 strap with a rail of its own net carries a via stack
+from M2 to M9, and every strap that crosses a macro drops a stack onto each
+of its M4 supply pins. Each stack has one cut a level, because full-width
+arrays closed six M3 tracks at every strap and put V6 and V8 cuts closer than
+the deck allows. pdngen sizes the V6 and V7 pads of a stack to its strap, so
+the straps are drawn 0.24 um wide for the stacks and then widened on M9
+alone, and a stack blocks the same tracks as before. Where an M8 copy
+crosses a strap of its net, two arrays of three V8 cuts at the deck's pitch
+of 0.114 um flank the stack's own cut. The ring joins the straps through V8
+arrays at the same pitch.
+
+The M8 copies lie straight above the rails of their own net and meet the M8
+pad of every stack there, so no M8 shape of one net lies over a rail of the
+other. M8 straps across the rows, as first planned, broke that rule: pdngen
+drops every stack that would pass within spacing of an M8 strap of the other
+net, which left 75 rail channels off the grid (run pdn-m8). The flow draws
+the copies, the wide straps and the V8 arrays after pdngen, because pdngen
+also drops a stack that meets an M8 stripe of its own net and would join the
+parallel rails by vias along their whole length.
+
+The widths follow from the sheet resistance of the grid, with M8 at 0.336
+and M9 at 0.356 ohm a square (the extraction rules' values at minimum
+width). The M8 copies give 1.0 ohm a square across the rows, where the M1
+and M2 rails alone gave 15, and the M9 straps give 1.2 ohm a square along
+them, where straps of 0.24 um gave 4.0. A strap of 0.5 um or wider needs
+0.5 um to the next one, which leaves 0.55 um between the VDD and VSS straps,
+and the M8 copies of the two nets stand 0.09 um apart. Nothing is added
+below M8, so the grid takes the same share of the signal layers as before
+(14.6% of M2 and 2.3 to 4.3% of M3 to M7 at global route).
 
 Sign-off analyses the static drop at the typical corner (0.70 V) in
-functional mode, with the activity of the testbench run ``workload`` from
-``CTRL.ENABLE`` to its last output (3,200 to 50,600 ns) and the SRAMs at
-their full-load figures. Each supply net is fed over the whole length of its
-M9 pins, because the chip grid contacts every M9 strap. The limit is 3% of
-VDD (21 mV) on each of VDD and VSS. Because no horizontal strap spreads
-current between the M9 straps, feeds at points 50 um apart read 5.1% on VDD
-and 8.5% on VSS in a trial on the placed database with stub wiring, so the
-chip grid must contact each strap along its length.
+functional mode, with the activity of the testbench run ``workload`` over
+output rows 64 to 2,096 of its first 2,160-row stripe (19,075 to
+255,762 ns), where both pixel ports move one pixel every cycle, and the
+SRAMs at their full-load figures. Each net is fed at the points of a square
+lattice of 50 um pitch. The VSS lattice passes through the centre of the die
+and the VDD lattice is offset from it by 25 um in x and in y. Each point
+inside the core is moved onto the nearest M9 strap of its net, and
+``scripts/power_sources.py`` writes the points from the database into the
+sign-off configuration, which compares them with those of the final
+database. The limit is 3% of VDD (21 mV) on each of VDD and VSS. The drop on
+the routed database of run clean-1, with its own grid and with the grid of
+this section added to it, at the earlier workload window (23.3 mW), is given
+in the following table. Both rest on the specified SRAM power and are
+estimates.
+
+==================================  =================  =================
+Grid                                VDD                VSS
+==================================  =================  =================
+M9 straps of 0.24 um, no M8 copies  7.78% (54.4 mV)    8.92% (62.5 mV)
+This grid                           2.20% (15.4 mV)    1.89% (13.2 mV)
+==================================  =================  =================
+
+The worst points lie between the pair banks and east of them, which are fed
+through the straps over the pair macros. With both lattices moved 25 um
+east (6 VDD and 12 VSS points), the drop was 1.88% on VDD and 2.74% on VSS.
 
 12. Clock tree and routing
 ==========================
@@ -980,20 +1060,21 @@ progress. The runs are listed in the following table.
 ==================  ============================================================  ===================
 Run                 Content                                                       Review findings
 ==================  ============================================================  ===================
-``workload``        3 frames of 384 x 32, all sources valid and sinks ready,      R5
-                    bit-exact, with a mesh whose column steps change from row
-                    to row. Prints ``stripe_fill_cycles`` and gives the
+``workload``        One frame of 256 x 2,160 (two full-height stripes), all       R5, V1, V2
+                    sources valid and sinks ready, bit-exact, with a mesh whose
+                    column steps change from row to row. Prints
+                    ``stripe_fill_cycles`` and the power window, and gives the
                     activity for power.
 ``backpressure``    2 frames of 256 x 24 with random gaps and long stalls on      R5
                     every stream.
 ``edges``           3 stripes (left, middle, right edge) with mesh and gyro       R7
                     motion beyond the window and the frame. The DMA delays
                     the bottom two rows of every stripe by 700 cycles.
-``core_reset``      ``rst_n`` in mid-stripe with rows outstanding and a pixel     R3, S1, S3, S5
+``core_reset``      ``rst_n`` in mid-stripe with rows outstanding and a pixel     R3, S1, S3, S5, V5
                     held, a second reset while the first marker is still in
                     the DMA, an access and a gyro transfer in the first cycle
                     after it, discard up to the next frame start, then two
-                    stripes bit-exact.
+                    stripes bit-exact and ``ERRORS`` zero.
 ``apb_reset``       ``presetn`` in mid-access and between accesses during a       R2
                     stripe, an access in the first cycle after each, core
                     resets after an odd and an even number of accesses with a
@@ -1007,27 +1088,64 @@ Run                 Content                                                     
                     read-back, sideband errors, a misplaced ``ref_tlast``, and
                     the last mesh entry written 400 cycles after the stripe
                     could start.
-``residual``        Uniform true motion of (``SEARCH_RADIUS_X``,                   R11
+``residual``        Uniform true motion of (``SEARCH_RADIUS_X``,                  R11, V3
                     ``SEARCH_RADIUS_Y``), so every block takes the newest
-                    search row.
-``staging``         ``FRAME_TIME``, ``LINE_TIME`` and ``BLEND_CFG.SHIFT``          S6
+                    search row, and one white block over a black reference
+                    whose last candidate wins with a SAD of 65,322.
+``staging``         ``FRAME_TIME``, ``LINE_TIME`` and ``BLEND_CFG.SHIFT``         S6
                     written in mid-frame, taking effect at the next frame.
+``wide``            One frame of 3,840 x 16 (30 stripes), bit-exact to the        R7, V1, V4
+                    right edge, where the mesh pushes past the frame.
+                    ``ERRORS.PIX_SIDEBAND`` is set in the cycle of its
+                    clearing write, and ``MESH_LOADED`` is written in the
+                    cycle of a mesh swap.
 ==================  ============================================================  ===================
 
-The fill figure ``stripe_fill_cycles`` is the worst stripe's fill projected
-to 2,160 rows from its worst steady row, ``T + (2160 - H) T_row - 2160 x
-128``. ``T`` runs from the later of the previous stripe's last output pixel
-and this stripe's first offered pixel to this stripe's last output pixel, so
-the band refill is counted. The first stripe after ``CTRL.ENABLE`` carries a
-one-time start-up and is printed but not counted.
+The collisions of ``wide`` are placed from the ports. A pixel with a wrong
+``tlast``, or the first pixel of a stripe, is offered on a ``clk`` edge
+counted from the first edge after the ``pclk`` edge that takes the APB
+access. Reads of ``ERRORS`` find the last offset whose error the access
+still sees, and clearing writes then go on that offset, which must clear the
+bit, and on the next, where the set and the clear meet and the bit must stay
+set. Reads of ``STATUS`` find, by halving, the first offset whose swap the
+access no longer sees. ``MESH_LOADED`` writes for the half that becomes
+active then go on that offset and the three after it, and writes for the
+half that becomes idle on the three after it. Every one of them must end
+with PSLVERR and leave the half unloaded.
 
-The mutants that sign-off draws are caught except two, which change nothing
-at the ports. In the first, the search's active flag never falls at the end
-of a stripe, which is redundant with the pair-buffer streams running dry. In
-the second, bit 9 of the row counter of the blend's current-row reader is
-stuck at 0. This only lets up to three reads of an already written row go
-earlier in frames of over 512 rows, and a 528-row run gave the same output
-in the same number of cycles.
+The fill figure ``stripe_fill_cycles`` is the worst fill over the stripes of
+``workload``, each measured on its 2,160 rows: the cycles from the later of
+the previous stripe's last output and the stripe's first offered pixel to
+its own last output pixel or record, less one cycle a pixel. The first
+stripe after ``CTRL.ENABLE`` is measured from the start of the enable write
+and counts like every other. It takes 1,747 cycles and the stripe after it
+1,702 (run function-2). The other runs print the same figure for each of
+their stripes.
+
+The power window runs from output row 64 to output row 2,096 of the first
+stripe of ``workload``, printed as ``steady_from_ns`` and ``steady_to_ns``.
+Both pixel ports move one pixel every cycle in it.
+
+An assertion bound into the RTL checks that every pixel takes at most 8
+cycles from its coordinate (C0) to its warped pixel (C7), and prints the
+range. It reads internal signals, which the sign-off bench may not do, so
+``make bench`` runs it and sign-off and the gate-level runs do not. Every
+pixel of every run takes 7 cycles. ``tests/run_bench.sh --radius N`` builds
+the top with both search radii at ``N`` and runs the bench on cases written
+for them. At radii 2 x 2 and 3 x 3 all runs pass, with fills of 1,875 and
+2,003 cycles.
+
+Of the 30 mutants that sign-off draws over all modules, 29 are caught, and
+of the 20 in control logic, 19 (run function-2). The survivors change
+nothing at the ports. In the first, the search's active flag never falls at
+the end of a stripe, which is redundant with the pair-buffer streams running
+dry. In the second, the APB side loads its held request outside the idle
+state, which only loads the values of the access in progress again, or
+values that the core does not read while its acknowledge is high. Bit 9 of
+the row of the blend's current-row reader stuck at 0, a survivor of an
+earlier draw, lets that reader issue up to three reads early, of rows that
+are already written, and ``workload`` gives the same output in the same
+cycles with it.
 
 13.3 Own checks
 ---------------

@@ -57,9 +57,9 @@ $(TNR_BUILD)/eco.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/unit_paths.tcl $(ROUTE_C
 	    || (tail -20 $(TNR_BUILD)/logs/eco_route.log; exit 1)
 	@cat $(TNR_BUILD)/reports/eco_route_drc_summary.txt $(TNR_BUILD)/reports/eco_route_timing.txt
 
-# Finishing reads the routed database, or with ECO=1 the engineering
-# change on it, which has not yet routed clean (run clean-2).
-ECO          ?= 0
+# Finishing reads the engineering change on the routed database, or with
+# ECO=0 the routed database itself.
+ECO          ?= 1
 FINISH_INPUT := $(if $(filter 1,$(ECO)),$(TNR_BUILD)/eco.odb,$(TNR_BUILD)/route.odb)
 
 # The GDS is merged in the same run as the final database, from its DEF.

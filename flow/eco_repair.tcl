@@ -79,18 +79,27 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
-# Repair on placement parasitics
+# Repair on extracted parasitics
 # --------------------------------------------------------------------------
-# The global routes do not reach every pin of some nets of the routed
-# database (RSZ-0074 on the clean rebuild, net6238: 75 of 83 pins, also
-# after a fresh global route), so the resizer cannot estimate from them.
-# The repair estimates from placement instead; the global router only
-# keeps the guides of the touched nets up to date.
-global_route -start_incremental
-estimate_parasitics -placement
+# The block is extracted as sign-off extracts it, and each corner reads the
+# SPEF on its own. Nets that the repair makes or changes have no extracted
+# parasitics and are taken at their pin loads, which the margins cover.
+# Placement estimates read 0.02 ns lower than the extraction on the scan
+# enable nets (run clean-2: 110 pins over the slew limit at FF after a
+# repair on them).
+foreach {layer ohms} $cut_resistance_ohm {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+set spef $build_dir/eco_${mode}.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_worst_slack -min
 report_worst_slack -max
 
+global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -verbose
@@ -99,8 +108,6 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
 global_connect
-
-estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
 

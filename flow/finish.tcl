@@ -93,6 +93,9 @@ if {$lost} {
 # Each corner reads the SPEF on its own, or the fast corner keeps the
 # slow one's parasitics.
 file delete $final_dir/tnr.spef
+foreach {layer ohms} $cut_resistance_ohm {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $final_dir/tnr.spef

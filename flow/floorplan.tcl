@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + [cell_area $master]}]
 }
 set sizing_area [expr {$sizing_area_um2 eq "" ? $scan_area : $sizing_area_um2}]
-set free_area   [expr {$sizing_area * $growth_reserve / $target_util}]
+set free_area   [expr {$sizing_area * $cell_growth / $target_util}]
 
 # --------------------------------------------------------------------------
 # Macro placement by data flow
@@ -294,7 +294,7 @@ puts $report [format "%-28s %10.1f um2" "scan netlist cell area" $scan_area]
 puts $report [format "%-28s %10.1f um2" "area sizing the outline" $sizing_area]
 puts $report [format "%-28s %10.1f um2" "free area target" $free_area]
 puts $report [format "%-28s %10.1f um2" "free area of the outline" $free_placed]
-puts $report [format "%-28s %10.1f %%" "planned utilization" [expr {100.0 * $sizing_area * $growth_reserve / $free_placed}]]
+puts $report [format "%-28s %10.1f %%" "planned utilization" [expr {100.0 * $sizing_area * $cell_growth / $free_placed}]]
 puts $report [format "%-28s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $report [format "%-28s %10.3f x %.3f um" "core" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts $report [format "%-28s %10.1f um2" "macro area" $macro_area]

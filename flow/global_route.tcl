@@ -22,8 +22,11 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 set ::clock_tree_built 1
 read_constraints $sdc_file
 
-# Free for hold repair of the shift paths, as in the clock tree stage
-unset_case_analysis [get_ports scan_en]
+# scan_en is free for hold repair of the shift paths, as in the clock tree
+# stage, and test_mode so that its buffer tree stays repaired.
+foreach port_name $held_ports {
+    unset_case_analysis [get_ports $port_name]
+}
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -32,11 +35,8 @@ set_dont_use $dont_use_cells
 # --------------------------------------------------------------------------
 # Electrical repair before the first route
 # --------------------------------------------------------------------------
-# The functional constraints hold scan_en at 0, so the placement stage
-# leaves it unbuffered (11,203 loads). With the case analysis lifted it is
-# buffered here, because a net of that size stalls the global router.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
 detailed_placement
 
 # --------------------------------------------------------------------------
@@ -69,7 +69,7 @@ if {[catch {global_route -congestion_iterations $congestion_iterations \
 # Repair on global route parasitics
 # --------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

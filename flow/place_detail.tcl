@@ -34,8 +34,19 @@ foreach port_name $held_ports {
         -buffer_name port_buffer_$port_name -net_name ${port_name}_buffered
 }
 
+# scan_en reaches every scan flop and clock gate, and test_mode the SRAM
+# enable gates. The case analysis holds both constant, so a repair under it
+# sees no slew on them and leaves each as one net. They are repaired free,
+# so that each gets a buffer tree from the loads' places, with a margin for
+# the routed wires that the placement estimate does not see.
+foreach port_name $held_ports {
+    unset_case_analysis [get_ports $port_name]
+}
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place_slew_margin_pct -cap_margin $place_slew_margin_pct
+foreach port_name $held_ports {
+    set_case_analysis 0 [get_ports $port_name]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -70,7 +70,12 @@ set pass_buffer      [list BUFx2_ASAP7_75t_$main_vt A Y]
 set site_name        asap7sc7p5t
 set aspect_ratio     1.5
 set target_util      0.54
-set growth_reserve   1.15
+
+# Growth of the cell area from the scan netlist to the routed block, with
+# the tree, hold and repair buffers, measured on run clean-1 (8,079.0 to
+# 8,644.5 um2). Taps, fill and decap are not counted, as in sign-off's
+# cell area.
+set cell_growth      1.070
 set core_margin      2.16
 set macro_halo       2.0
 set keepout_size     24.0
@@ -88,7 +93,7 @@ set macro_row_gap    2.16
 # Cell area of the scan netlist that sizes the outline, fixed at RTL
 # freeze so that later netlists keep the outline. Empty: taken from the
 # netlist at every run.
-set sizing_area_um2  7964.0
+set sizing_area_um2  8145.0
 
 # Channels between the two columns of each macro cluster
 set band_channel     20.0
@@ -105,12 +110,20 @@ set pin_layer_ver    M5
 # --------------------------------------------------------------------------
 set rail_width       0.018
 set strap_layers     {M8 M9}
-set strap_width      0.24
+lassign $strap_layers upper_rail_layer strap_layer
+set upper_rail_width 0.18
+set stack_width      0.24
+set strap_pitch      2.7
+
+# Straps of 0.5 um and wider need 0.5 um to the next strap, which leaves
+# 0.55 um at this width and pitch.
+set strap_width      0.8
 set ring_width       0.5
 set ring_spacing     0.3
 set ring_offset      0.6
-set strap_pitch      2.7
 set supply_pin_layer M9
+set macro_pin_layer  M4
+set v8_cut_pitch     0.114
 
 # --------------------------------------------------------------------------
 # Routing layers
@@ -131,6 +144,11 @@ set sync_pattern     {*sync*}
 # Port buffers, with the inputs that the functional constraints hold
 set port_buffer      BUFx4f_ASAP7_75t_$main_vt
 set held_ports       {scan_en test_mode}
+
+# Slew and capacitance margin of the placement repair, in percent. Routed
+# wires load the long nets more than the placement estimate: run clean-1
+# had scan enable pins at 0.34 ns against the 0.32 ns limit at FF.
+set place_slew_margin_pct 20
 
 # Scan twin of each flop master, by Vt suffix
 set scan_twins {}

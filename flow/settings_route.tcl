@@ -12,7 +12,11 @@ set fast_libs             [concat [string map {_SS_ _FF_} $stdcell_libs] $macro_
 # --------------------------------------------------------------------------
 # Clock tree
 # --------------------------------------------------------------------------
-set clock_buffer          BUFx12f_ASAP7_75t_$main_vt
+# Clock cells are SLVT. With the LVT tree of run clean-1 the latest register
+# arrived at 413 ps against the 350 ps target, and the few thousand clock
+# cells add little leakage.
+set clock_vt              SL
+set clock_buffer          BUFx12f_ASAP7_75t_$clock_vt
 set clock_wire_layer      M5
 set min_clock_layer       M4
 set max_clock_layer       M7
@@ -23,8 +27,8 @@ set apb_clock_step_ps     20.0
 # The inferred clock gates are sized up before the tree and fed again from
 # their own tree after it. The feed model (buffer delay and wire delay a
 # um) starts from these values and is fitted after each round.
-set clock_gate_cell       ICGx3_ASAP7_75t_$main_vt
-set gate_feed_buffer      BUFx4f_ASAP7_75t_$main_vt
+set clock_gate_cell       ICGx3_ASAP7_75t_$clock_vt
+set gate_feed_buffer      BUFx4f_ASAP7_75t_$clock_vt
 set gate_feed_delay_ps    22.0
 set gate_feed_wire_ps     0.45
 set gate_feed_distance    60.0
@@ -48,6 +52,10 @@ set spread_target_ps      30
 set setup_margin_ps       10
 set hold_margin_ps        10
 set repair_passes         20
+
+# Slew and capacitance margin of the repairs before detailed route, in
+# percent, for the extracted wires
+set route_slew_margin_pct 10
 set hold_cells            [lmap size {1 2 3 4} { string cat */HB${size}xp67_ASAP7_75t_$main_vt }]
 
 # --------------------------------------------------------------------------
@@ -89,10 +97,9 @@ set eco_sdc_files {
 set eco_hold_margin_ps    5
 set eco_free_ports        {scan_en test_mode}
 
-# Placement parasitics read lower than the extracted ones: run clean-1 had
-# scan enable pins at 0.34 ns against the 0.32 ns limit at FF. Slew and
-# capacitance are repaired with this margin, in percent.
-set eco_slew_margin_pct   20
+# Slew and capacitance margin of the change, in percent. New and changed
+# nets are taken at their pin loads until they are routed.
+set eco_slew_margin_pct   10
 
 # Cells this near a changed cell have their nets routed again too
 set eco_neighbour_x_um    2.0
@@ -113,6 +120,10 @@ foreach flavour $vt_flavours {
 # rules' values, without which the final power analysis stops.
 set top_layer_rc          {M8 8.4e-3 M9 8.9e-3}
 set rcx_rules             $platform_dir/rcx_patterns.rules
+
+# Via resistance a cut in ohms, the platform's estimate values, which the
+# extraction reads from the database
+set cut_resistance_ohm    {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # The fakerams ship no layout and stay black boxes in the GDS.
 set klayout_tech          $platform_dir/KLayout/asap7.lyt

@@ -11,10 +11,10 @@ VT_DESIGN     ?= $(TNR_BUILD)/final/tnr.odb
 .PHONY: checks checks-negative check-layout \
         check-xreset check-xreset-negative \
         check-vt vt-report check-vt-negative \
-        check-scan check-scan-negative
+        check-scan check-scan-negative check-layout-negative
 
 checks: check-xreset check-vt check-scan check-layout
-checks-negative: check-xreset-negative check-vt-negative check-scan-negative
+checks-negative: check-xreset-negative check-vt-negative check-scan-negative check-layout-negative
 
 # --------------------------------------------------------------------------
 # Four-state reset simulation
@@ -51,4 +51,8 @@ check-scan-negative: $(SCAN_DESIGN)
 # Floorplan rules on the final database
 # --------------------------------------------------------------------------
 check-layout: $(VT_DESIGN)
-	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $< $(FLOW_DIR)/settings.tcl
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --final $< $(FLOW_DIR)/settings.tcl
+
+check-layout-negative: $(VT_DESIGN)
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan_negative.py --final $< $(FLOW_DIR)/settings.tcl \
+	    $(CHECKS_BUILD)/layout_negative

@@ -1,7 +1,7 @@
 # ==========================================================================
-# check_floorplan.py  Floorplan and scan targets of a placed tnr
+# check_floorplan.py  Floorplan and scan targets of a placed or routed tnr
 # ==========================================================================
-# Run as: openroad -python -no_splash -exit scripts/check_floorplan.py DB SETTINGS
+# Run as: openroad -python -no_splash -exit scripts/check_floorplan.py [--final] DB SETTINGS
 import re
 import sys
 from fnmatch import fnmatch
@@ -11,7 +11,7 @@ import odb
 # --------------------------------------------------------------------------
 # Targets of the specification
 # --------------------------------------------------------------------------
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.01
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 RAIL_LAYERS = ("M1", "M2")
@@ -67,7 +67,7 @@ def box(shape):
 
 
 class Checker:
-    def __init__(self, db_path, settings_path):
+    def __init__(self, db_path, settings_path, final=False):
         self.db = odb.read_db(odb.dbDatabase.create(), db_path)
         if self.db is None:
             raise SystemExit(f"check_floorplan: can not read {db_path}")
@@ -75,6 +75,7 @@ class Checker:
         self.tech = self.db.getTech()
         self.dbu = self.block.getDbUnitsPerMicron()
         self.settings = read_settings(settings_path)
+        self.final = final
         self.results = []
         die = box(self.block.getDieArea())
         size = round(float(self.settings["keepout_size"]) * self.dbu)
@@ -95,38 +96,58 @@ class Checker:
     # ----------------------------------------------------------------------
     # Utilization
     # ----------------------------------------------------------------------
-    def utilization(self):
-        failures = []
+    def free_area(self):
         halo = round(float(self.settings["macro_halo"]) * self.dbu)
-        target = float(self.settings["target_util"])
-        reserve = float(self.settings["growth_reserve"])
         blocked = [clip(self.keepout, self.core)]
         for inst in self.macros:
             b = box(inst.getBBox())
             blocked.append(clip((b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo), self.core))
         core_area = (self.core[2] - self.core[0]) * (self.core[3] - self.core[1])
-        free = (core_area - union_area(blocked)) / self.dbu ** 2
+        return (core_area - union_area(blocked)) / self.dbu ** 2
+
+    def cell_area(self, taps=False):
+        """Standard cells without fill and decap, and without taps unless asked."""
+        area = 0
+        for inst in self.block.getInsts():
+            master = inst.getMaster()
+            if master.isBlock() or master.getType() == "CORE_SPACER" or master.getName().startswith("DECAP"):
+                continue
+            if master.getType() == "CORE_WELLTAP" and not taps:
+                continue
+            area += master.getWidth() * master.getHeight()
+        return area / self.dbu ** 2
+
+    def utilization(self):
+        failures = []
+        target = float(self.settings["target_util"])
+        growth = float(self.settings["cell_growth"])
+        free = self.free_area()
+        cells = self.cell_area()
+        if self.final:
+            used = cells / free
+            if abs(used - target) > UTILIZATION_TOLERANCE:
+                failures.append(f"routed cells fill {used:.1%} of the free area, off the target "
+                                f"{target:.0%} by more than {UTILIZATION_TOLERANCE:.0%}")
+            self.record("utilization", failures,
+                        f"routed cells {cells:.1f} um2 fill {used:.1%} of {free:.1f} um2 free, "
+                        f"{self.cell_area(taps=True) / free:.1%} with taps")
+            return
 
         scan_property = odb.dbDoubleProperty.find(self.block, "scan_netlist_area_um2")
         if scan_property is None:
             self.record("utilization", ["the database has no scan netlist area"], "")
             return
         scan_area = scan_property.getValue()
-        placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
-                     for inst in self.block.getInsts()
-                     if not inst.getMaster().isBlock()
-                     and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER"))
-        placed /= self.dbu ** 2
-        planned = scan_area * reserve / free
+        planned = scan_area * growth / free
         if abs(planned - target) > UTILIZATION_TOLERANCE:
             failures.append(f"planned utilization {planned:.1%} is off the target "
                             f"{target:.0%} by more than {UTILIZATION_TOLERANCE:.0%}")
-        if placed > scan_area * reserve:
-            failures.append(f"placed cell area {placed:.0f} um2 has used up the "
-                            f"{reserve - 1:.0%} reserve over {scan_area:.0f} um2")
+        if cells > scan_area * growth:
+            failures.append(f"placed cell area {cells:.0f} um2 has used up the "
+                            f"{growth - 1:.1%} growth over {scan_area:.0f} um2")
         self.record("utilization", failures,
-                    f"planned {planned:.1%} (scan netlist {scan_area:.0f} um2 + {reserve - 1:.0%} "
-                    f"over {free:.0f} um2 free), placed {placed / free:.1%}")
+                    f"planned {planned:.1%} (scan netlist {scan_area:.0f} um2 + {growth - 1:.1%} "
+                    f"over {free:.0f} um2 free), placed {cells / free:.1%}")
 
     # ----------------------------------------------------------------------
     # Keep-out
@@ -388,9 +409,11 @@ class Checker:
 
 
 def main(argv):
-    if len(argv) != 3:
-        raise SystemExit("usage: check_floorplan.py PLACED_DB SETTINGS")
-    return 1 if Checker(argv[1], argv[2]).run() else 0
+    final = "--final" in argv
+    args = [arg for arg in argv[1:] if arg != "--final"]
+    if len(args) != 2:
+        raise SystemExit("usage: check_floorplan.py [--final] DB SETTINGS")
+    return 1 if Checker(args[0], args[1], final).run() else 0
 
 
 if __name__ == "__main__":

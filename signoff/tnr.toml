@@ -2,7 +2,7 @@
 # tnr.toml  Sign-off configuration of the level tnr
 # ===========================================================================
 
-include = "signoff/tnr.limits.toml"
+include = ["signoff/tnr.limits.toml", "signoff/tnr_power_sources.toml"]
 design  = "design.json"
 
 # ---------------------------------------------------------------------------
@@ -44,16 +44,23 @@ model = ["sim/fakeram_256x64.sv"]
 # ---------------------------------------------------------------------------
 # Power and drop
 # ---------------------------------------------------------------------------
-# The window covers the workload from CTRL.ENABLE (cycle 3,471) to its last
-# output (cycle 55,719), leaving out the register set-up and the read-back.
-# No feed points are specified, so each supply net is fed over its M9 pins,
-# where the chip grid connects.
+# The window covers output rows 64 to 2,096 of the workload's first
+# 2,160-row stripe, where both pixel ports move one pixel every cycle; the
+# bench prints its ends. Each supply net is fed only at the points where
+# the chip grid lands on its M9 straps, 50 um apart and offset by 25 um
+# between VDD and VSS. The sources are in tnr_power_sources.toml, which
+# scripts/power_sources.py writes from the database.
 [power]
 workload = "test=workload"
 mode     = "func"
 corner   = "TT"
-from_ns  = 3200
-to_ns    = 50600
+from_ns  = 19075
+to_ns    = 255762
+
+# The committed feed points must be those of the final database.
+[[rebuilt]]
+built     = "build/tnr/power_sources.toml"
+committed = "signoff/tnr_power_sources.toml"
 
 # ---------------------------------------------------------------------------
 # Inserted test logic
