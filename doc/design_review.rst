@@ -11,10 +11,11 @@ Copper-TNR Design Review
 
 The plan was reviewed before design work, against the requirements alone, by
 working concrete cases through it. A second round of cases was later found by
-reading the plan again. Each finding below names the failing case, its
-severity, the fix that the specification now carries (or the reason for none)
-and the bench run or flow step that covers it. Bench runs are named by their
-plusargs.
+reading the plan again. A third round reviewed the first full pass of the
+block: its layout, sign-off report, testbench and documents. Each finding
+below names the failing case, its severity, the fix that the specification
+now carries (or the reason for none) and the bench run or flow step that
+covers it. Bench runs are named by their plusargs.
 
 2. First review
 ===============
@@ -24,9 +25,9 @@ The findings of the first review are listed in the following table.
 =====  ========  ==========================================  ==========================================  ==============================
 ID     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ==============================
-R1     high      A 128-entry table holding two whole frames  Ring that keeps samples from the reference  ``test=starve`` (three frames,
-                 is overwritten by the next frame's samples  frame's guard sample on, frees entries only  real-time gyro, every row
-                 while the current frame is still being      at the end of a frame's last stripe, and     bit-exact, ready-low time
+R1     high      A 128-entry table holding two whole frames  Ring that keeps samples from the reference  ``test=starvation`` (three
+                 is overwritten by the next frame's samples  frame's guard sample on, frees entries only  frames, real-time gyro, every
+                 while the current frame is still being      at the end of a frame's last stripe, and     row bit-exact, ready-low time
                  processed, so later stripes use wrong       holds ``gyro_ready`` low while full. At      printed)
                  orientations.                               most 63 samples a frame.
 R2     high      Toggle handshakes reset on one side only    Four-phase handshake, idle with both lines   ``test=apb_reset``,
@@ -58,8 +59,9 @@ R9     medium    The IR check would add the specified macro  Sign-off reads run-
 R10    medium    The size ceiling of the limits allows 1.5   No change. The ceiling allows for synthesis  Cell count of every
                  times 100,000 cells.                        settings, and the planned 50,000 is held by  synthesis, ``runs/``
                                                              the sizing parameter.
-R11    low       A search lag of exactly two rows reads a    Lag of ``SEARCH_RADIUS_Y`` rows plus 16      ``test=motion``
-                 warped word before it is written.           cycles.
+R11    low       A search lag of exactly two rows reads a    Lag of ``SEARCH_RADIUS_Y`` rows plus 16      ``test=residual`` at radii 1,
+                 warped word before it is written.           cycles.                                     2 and 3 (``run_bench.sh
+                                                                                                         --radius``)
 =====  ========  ==========================================  ==========================================  ==============================
 
 3. Second review
@@ -81,7 +83,7 @@ S2     high      A core reset shorter than a ``pclk``        The core's reset fl
 S3     medium    Control registers with the enable outside   Reset takes priority over the enable in      Four-state reset simulation,
                  the reset keep stale values (a full gyro    every control register, so the gated clock   ``test=core_reset``
                  ring stays full) after a reset.             runs during reset.
-S4     medium    Gyro samples arriving late give rows of     The first stripe of a frame starts only      ``test=starve``
+S4     medium    Gyro samples arriving late give rows of     The first stripe of a frame starts only      ``test=starvation``
                  the same frame different orientations in    when the table covers the frame's last row
                  different stripes.                          or is full.
 S5     medium    The plan left open what the input does      After a core reset the input discards        ``test=core_reset``
@@ -91,3 +93,160 @@ S6     medium    No rule said when per-frame settings take   ``FRAME_TIME``, ``L
                  effect, so a write for the next frame       are staged and take effect together at the
                  changed the end of the current one.         next frame's first stripe start.
 =====  ========  ==========================================  ==========================================  ==============================
+
+4. Review of the first full pass
+================================
+
+The findings on the first full pass (run clean-1) are listed in the
+following table.
+
+=====  ========  ==========================================  ==========================================  ==============================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==============================
+F1     medium    The outline was sized from the scan         The growth from the scan netlist to the     Floorplan check on run clean-3
+                 netlist with a 15% reserve that no run had  routed block that run clean-1 measured      and in CI, its negative test
+                 measured, and the routed block of run       (1.070) sizes the free area, so the routed
+                 clean-1 filled 51.0% of the free area       cells fill 54% (die 194.022 x 129.330 um).
+                 against 54%. The floorplan check judged     The check judges the routed cells on the
+                 only the planned figure.                    final database within one point, and holds
+                                                             the placed design to the derivation. Its
+                                                             negative test adds cell area in each mode.
+F2     high      Sign-off fed each supply net over every M9  The feed model is a requirement on the      Sign-off ir on run clean-3
+                 strap, which no chip does. Fed at points    chip, and sign-off takes its points from
+                 50 um apart, the grid dropped 7.8% on VDD   the database. M8 copies of every rail and
+                 and 8.9% on VSS, because nothing carried    0.8 um M9 straps spread the current: 2.20%
+                 current between the M9 straps.              and 1.89% on run clean-1's routed block.
+F3     high      scan_en and test_mode were held by case     Both nets get a buffer tree at placement    Sign-off electrical on run
+                 analysis in every repair, so their nets     with the case analysis lifted and a 20%     clean-3
+                 were never buffered for slew. Run clean-1   margin, are repaired again before route
+                 had 15 pins over the slew limit at SS and   with 10%, and by the change stage on the
+                 85 at FF.                                   extraction.
+F4     high      Hold was repaired on placement and global-  The change stage repairs each mode on the   Sign-off slack on run clean-3
+                 route estimates only, and never in shift    block's own extraction, read for each
+                 mode, so run clean-1 missed hold by 3.0 ps  corner, with a 5 ps margin, and is on by
+                 in func and by up to 14.5 ps in shift at    default. The block is routed again whole
+                 FF.                                         after it.
+F5     medium    Synthesis merged registers that always      The RTL holds each stored value once (the   Sign-off rtl on run clean-3
+                 hold equal values and moved table address   block-motion record, the last frame
+                 registers into read ports, so the RTL       column, the level-1 search keys), and
+                 comparison failed from arbitrary start      synthesis keeps every register and uses
+                 states (465 registers, 4 outputs, 37 macro  -nordff.
+                 inputs).
+F6     low       The clock plan's 350 ps insertion was       Clock buffers, gates and gate feeds are     Clock report of run clean-3
+                 missed: the latest register arrived at 413  SLVT: 363 ps latest and 335 ps mean at the
+                 ps on run clean-1.                          tree stage. The target is derived again
+                                                             from the tree's depth (section 12.1).
+F7     medium    No run reached the product's frame size.    ``workload`` became one frame of two        ``test=workload``,
+                 Every case had at most 32 rows and 3        2,160-row stripes, and ``wide`` one frame   ``test=wide``, run function-2
+                 stripes, so row counters above bit 5,       of 30 stripes up to the right edge, both
+                 fetch rows above 31, frame columns above    bit-exact. Bit 9 of the blend's row
+                 383, mesh rows above 1 and the window       counter stuck at 0 now fails ``workload``.
+                 clamp at 30 stripes were never used.        The same fault in its current-row reader
+                                                             changes no port.
+F8     medium    The fill figure was projected from 32-row   The fill is measured on each 2,160-row      ``test=workload``, latency
+                 stripes and left out the first stripe       stripe and every stripe counts, the first   assertion in ``make bench``,
+                 after ``CTRL.ENABLE``, the latency was      after ``CTRL.ENABLE`` from its enable       run function-2
+                 quoted from the plan, and the power window  write. An assertion checks every pixel's
+                 ran at about 71% output duty.               latency. The power window covers 2,032
+                                                             steady rows at 100% duty.
+F9     low       The review table named runs that do not     Names corrected. ``residual`` also runs at  ``test=starvation``,
+                 exist (``test=starve``, ``test=motion``).   radii 2 x 2 and 3 x 3, bit-exact, through   ``test=residual``,
+                                                             ``tests/run_bench.sh --radius``.            ``run_bench.sh --radius 2, 3``
+F10    medium    A clearing write of ``ERRORS`` in the       The Interface Description states both       ``test=wide``
+                 cycle in which the error is set, and a      outcomes: the error bit stays set, and the
+                 ``MESH_LOADED`` write in the cycle of the   write is judged against the halves before
+                 swap that clears the bit, had no stated     the swap and ends with PSLVERR. The bench
+                 outcome.                                    places both on the exact cycle.
+F11    medium    ``test=core_reset`` masked                  The run checks the whole register. The      ``test=core_reset``
+                 ``ERRORS.PIX_SIDEBAND`` at its end,         design passes, so the RTL is unchanged.
+                 although discarded pixels are not checked
+                 and the reset clears ``ERRORS``.
+F12    low       Coverage and mutant figures had no run      The function group was run on the RTL of    Run function-2
+                 record, and the stated survivors did not    commit e465d38 and recorded, with its
+                 match a run.                                survivors and the bench run times.
+F13    low       The clock gate wrapper was instantiated     The file is removed, and the specification  Synthesis of commit e465d38
+                 nowhere, because synthesis infers the       states how the gates are inferred (cell,
+                 gates from the register enables.            minimum register count, test enable). The
+                                                             requirements place clock gates behind
+                                                             wrappers, so inferred gates depart from
+                                                             them.
+=====  ========  ==========================================  ==========================================  ==============================
+
+5. Review of the outline and power grid
+=======================================
+
+The findings on the outline and the power grid, reviewed on the grid
+database of the final outline before the first full run on them, are listed
+in the following table.
+
+=====  ========  ==========================================  ==========================================  ==============================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==============================
+G1     high      The integration notes let the chip place    The integration notes give the feed points  Sign-off ir on the first full
+                 its feed lattice at any phase, but the      as coordinates from the block origin (VSS   run, and on the same database
+                 drop is analysed at one phase only (VSS     lattice through 97.011, 64.665 um, VDD      with ``power_sources.py
+                 through the die centre, 8 VDD and 9 VSS     offset 25 um), as a requirement on the      --shift`` at 25 um in x, in y
+                 points). Moved 25 um east, VSS rose from    chip. The specification states the          and in both
+                 1.89% to 2.74%, 0.26 points under the       block's share of the 3% and the sign-off
+                 limit, and no other phase was analysed.     configuration tightens ``ir_drop_pct`` to
+                 The same notes give the whole 3% to the     it. If the phase cannot be fixed, the drop
+                 block's grid and also share it with the     is judged at the worst of the four phases.
+                 chip's, so the chip is left 0.26 to 1.1
+                 points.
+G2     medium    The ring is 0.5 um wide with 0.3 um         ``ring_width`` 0.48 um, below the wide      Spacing of the grid database
+                 between the nets. The technology LEF asks   class, so 0.3 um stays legal. Each strap    against the LEF table after
+                 0.5 um beside a wire of 0.5 um or wider     is widened only up to 0.5 um from the       ``pdngen``, then sign-off drc
+                 over a run of 1.8 um, so the whole          ring (east VSS strap 191.435 to 191.962
+                 perimeter breaks it on M8 (north and        um).
+                 south) and on M9 (x 0.76 to 1.06 and
+                 192.962 to 193.262 um). The widened east
+                 VSS strap (191.435 to 192.235 um) stands
+                 0.227 um from the VSS ring. Sign-off's
+                 routing check leaves supply spacing to
+                 drc, which passed the same ring on run
+                 clean-1.
+G3     low       The ring is cut inside the macro halos,     The ring is removed, since the M8 copies    ``check_power_grid`` in the
+                 which reach into the margin from macros     join the straps, and the straps end at the  power grid stage, grid counts
+                 at the core edge. The south M8 ring lacks   core edge. The specification and the        in its log
+                 x 0.76 to 22.965 um (VDD) and 1.56 to       integration notes then drop the ring.
+                 21.615 um (VSS) under the mesh, and 28.605
+                 to 49.965 um and 27.255 to 51.315 um under
+                 the gyro table. The north VSS ring lacks
+                 108.255 to 129.615 and 148.755 to 170.115
+                 um over pair banks 0 and 1 (top at 126.24
+                 um). The specification states a closed
+                 ring that joins the straps.
+G4     medium    The supply pins are the 0.24 um strap       ``pdn.tcl`` widens each M9 pin box with     Abstract of the first full run
+                 centres, while the metal is 0.8 um. The     its strap, so pin and metal agree, and the  (pin width 0.8 um), sign-off
+                 abstract then shows each pin 0.24 um wide   integration notes give the pin width.       lvs ports
+                 (VDD at x 190.365 to 190.605 um, for
+                 example) inside an M9 obstruction from x
+                 0.26 to 193.762 um. A chip via that lands
+                 on a feed point is limited to 0.24 um,
+                 and its resistance is in neither analysis.
+G5     medium    The floorplan check reads the target        The check holds the specification's         ``check_floorplan.py`` and its
+                 utilization, keep-out size and halo from    figures as constants (54% within one        negative test in CI, with a
+                 the settings that it checks. With           point, 24 x 24 um, 2 um halos, 3:2) and     case that changes a setting
+                 ``target_util`` 0.51 or ``keepout_size``    fails a setting that differs. The die area
+                 20, the flow builds a wrong outline and     and the aspect ratio are judged too.
+                 both the check and its negative test
+                 pass. Aspect ratio and die area are not
+                 checked in CI.
+G6     low       The specification sizes the straps with M9  The specification quotes the sheet          Sign-off ir on the first full
+                 at 0.356 ohm a square, while sign-off uses  resistance that sign-off uses, and the      run
+                 the kit's value of about 0.4, so the        strap figure with it.
+                 straps give about 1.35 ohm a square along
+                 them at sign-off, not 1.2.
+=====  ========  ==========================================  ==========================================  ==============================
+
+Each finding was settled before the first full run on the new outline and
+grid (run clean-3), as follows. G1: the lattice is fixed to the block as a
+requirement on the chip, with its coordinates in the integration notes, and
+the 3% limit stays the block's own. G2: the ring is 0.48 um wide. G3: the
+ring stays, and the specification states where it is cut and that the M8
+copies carry its current. G4: the supply pins are widened with their
+straps. G5: the floorplan check holds the specification's utilization,
+keep-out, halo and aspect ratio as constants, and its negative test changes
+the utilization target in a copy of the settings. G6: the specification
+quotes sign-off's sheet resistance for M9.
+

@@ -109,10 +109,16 @@ supply pin, M9 straps 0.8 um wide at a pitch of 2.7 um for each net, and an
 M8 and M9 ring. The supply pins lie on the centre line of each M9 strap. The
 chip's grid feeds the block at points on its M9 straps, at most 50 um apart
 in x and in y for each net, with the VDD points offset from the VSS points
-by 25 um in both directions. The M8 copies carry the current between the
-straps, so the chip need not contact each strap along its length. The
-points that the drop analysis assumes are listed in the sign-off
-configuration (``signoff/tnr_power_sources.toml``). For the static drop
+by 25 um in both directions. The lattice is fixed to the block: the VSS
+points lie on the lines x = 97.011 + 50 n um and y = 64.665 + 50 m um from
+the block origin, and the VDD points 25 um further in x and in y, each on
+the nearest M9 strap of its net. The drop was analysed at these points only,
+and a shift of the lattice by 25 um raised it on VSS from 1.89% to 2.74%
+(specification, section 11.4), so the chip must keep them. The M8 copies
+carry the current between the straps, so the chip need not contact each
+strap along its length. The points are listed in the sign-off configuration
+(``signoff/tnr_power_sources.toml``). The supply pins are 0.8 um wide, as
+their straps. For the static drop
 analysis the SRAMs are counted at 0.9 mW for each 256 x 64 and 0.6 mW for
 each 128 x 64 at full load. The drop limit of 3% applies to this block's own
 grid and has to be shared with the chip's grid, since their drops add.

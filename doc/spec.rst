@@ -411,10 +411,11 @@ A probe takes three cycles: address register, macro read, capture register.
 The shared multiplier has four stages (nibble products, byte sums, product,
 shift and add), so each pass returns four cycles after it is issued.
 ``rot`` is the difference of the two sides' orientations. In steady state a
-rotation takes at most 108 cycles, and at a stripe start at most 141. The runs ``staging`` and ``starvation``, whose rows lie 2.6 or more
-gyro samples apart, measure rows of up to 320 and 358 cycles, so the row
-rate of 128 cycles holds only while consecutive rows lie at most two samples
-apart, as in the product.
+rotation takes at most 108 cycles, and at a stripe start at most 141.
+The runs ``staging`` and ``starvation``, whose rows lie 2.6 or more gyro
+samples apart, measure rows of up to 320 and 358 cycles, so the row rate of
+128 cycles holds only while consecutive rows lie at most two samples apart,
+as in the product.
 
 7. Reference band buffer
 ========================
@@ -854,7 +855,7 @@ M1, M2  rail on every row boundary                    0.018 um  0.54 um
 M8      copy of every M2 rail                         0.18 um   0.54 um
 M8      copy of every macro M4 supply pin             0.18 um   0.768 um
 M9      strap, VDD and VSS 1.35 um apart              0.8 um    2.7 um
-M8, M9  ring, 0.3 um apart and 0.6 um from the core   0.5 um
+M8, M9  ring, 0.3 um apart and 0.6 um from the core   0.48 um
 ======  ============================================  ========  =============
 
 Every crossing of an M9 strap with a rail of its own net carries a via stack
@@ -866,7 +867,12 @@ the straps are drawn 0.24 um wide for the stacks and then widened on M9
 alone, and a stack blocks the same tracks as before. Where an M8 copy
 crosses a strap of its net, two arrays of three V8 cuts at the deck's pitch
 of 0.114 um flank the stack's own cut. The ring joins the straps through V8
-arrays at the same pitch.
+arrays at the same pitch. It is kept below 0.5 um, the wide-wire class whose
+0.5 um spacing its 0.3 um gap between the nets would break, and it is cut
+where a macro halo reaches into the core margin, under the mesh and gyro
+macros and over the pair banks, so it carries no current that the M8 copies
+do not. The supply pins are as wide as their straps (0.8 um), so that the
+abstract shows the metal that a chip via can land on.
 
 The M8 copies lie straight above the rails of their own net and meet the M8
 pad of every stack there, so no M8 shape of one net lies over a rail of the
@@ -879,7 +885,8 @@ parallel rails by vias along their whole length.
 
 The widths follow from the sheet resistance of the grid, with M8 at 0.336
 and M9 at 0.356 ohm a square (the extraction rules' values at minimum
-width). The M8 copies give 1.0 ohm a square across the rows, where the M1
+width). Sign-off takes about 0.4 ohm a square for M9, which gives about 1.35
+ohm a square along the straps. The M8 copies give 1.0 ohm a square across the rows, where the M1
 and M2 rails alone gave 15, and the M9 straps give 1.2 ohm a square along
 them, where straps of 0.24 um gave 4.0. A strap of 0.5 um or wider needs
 0.5 um to the next one, which leaves 0.55 um between the VDD and VSS straps,
@@ -894,7 +901,9 @@ output rows 64 to 2,096 of its first 2,160-row stripe (19,075 to
 SRAMs at their full-load figures. Each net is fed at the points of a square
 lattice of 50 um pitch. The VSS lattice passes through the centre of the die
 and the VDD lattice is offset from it by 25 um in x and in y. Each point
-inside the core is moved onto the nearest M9 strap of its net, and
+inside the core is moved onto the nearest M9 strap of its net. The lattice
+is fixed to the block, as a requirement on the chip, because the drop
+depends on its phase (section 11.4, last table), and
 ``scripts/power_sources.py`` writes the points from the database into the
 sign-off configuration, which compares them with those of the final
 database. The limit is 3% of VDD (21 mV) on each of VDD and VSS. The drop on
@@ -1060,7 +1069,7 @@ progress. The runs are listed in the following table.
 ==================  ============================================================  ===================
 Run                 Content                                                       Review findings
 ==================  ============================================================  ===================
-``workload``        One frame of 256 x 2,160 (two full-height stripes), all       R5, V1, V2
+``workload``        One frame of 256 x 2,160 (two full-height stripes), all       R5, F7, F8
                     sources valid and sinks ready, bit-exact, with a mesh whose
                     column steps change from row to row. Prints
                     ``stripe_fill_cycles`` and the power window, and gives the
@@ -1070,7 +1079,7 @@ Run                 Content                                                     
 ``edges``           3 stripes (left, middle, right edge) with mesh and gyro       R7
                     motion beyond the window and the frame. The DMA delays
                     the bottom two rows of every stripe by 700 cycles.
-``core_reset``      ``rst_n`` in mid-stripe with rows outstanding and a pixel     R3, S1, S3, S5, V5
+``core_reset``      ``rst_n`` in mid-stripe with rows outstanding and a pixel     R3, S1, S3, S5, F11
                     held, a second reset while the first marker is still in
                     the DMA, an access and a gyro transfer in the first cycle
                     after it, discard up to the next frame start, then two
@@ -1088,13 +1097,13 @@ Run                 Content                                                     
                     read-back, sideband errors, a misplaced ``ref_tlast``, and
                     the last mesh entry written 400 cycles after the stripe
                     could start.
-``residual``        Uniform true motion of (``SEARCH_RADIUS_X``,                  R11, V3
+``residual``        Uniform true motion of (``SEARCH_RADIUS_X``,                  R11, F9
                     ``SEARCH_RADIUS_Y``), so every block takes the newest
                     search row, and one white block over a black reference
                     whose last candidate wins with a SAD of 65,322.
 ``staging``         ``FRAME_TIME``, ``LINE_TIME`` and ``BLEND_CFG.SHIFT``         S6
                     written in mid-frame, taking effect at the next frame.
-``wide``            One frame of 3,840 x 16 (30 stripes), bit-exact to the        R7, V1, V4
+``wide``            One frame of 3,840 x 16 (30 stripes), bit-exact to the        R7, F7, F10
                     right edge, where the mesh pushes past the frame.
                     ``ERRORS.PIX_SIDEBAND`` is set in the cycle of its
                     clearing write, and ``MESH_LOADED`` is written in the

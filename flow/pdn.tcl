@@ -156,7 +156,34 @@ foreach net_name {VDD VSS} {
         }
     }
 
+    # Supply pins as wide as their straps, so that the abstract shows the
+    # metal that a chip via can land on
+    set stack_dbu [expr {round($stack_width * $dbu)}]
+    set widened 0
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set boxes [lmap box [$bpin getBoxes] {
+                list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }]
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set wide_pin [odb::dbBPin_create $bterm]
+            foreach box $boxes {
+                lassign $box layer x0 y0 x1 y1
+                if {$layer == $top_layer && $x1 - $x0 == $stack_dbu} {
+                    set x [expr {($x0 + $x1) / 2}]
+                    set x0 [expr {$x - $strap_half}]
+                    set x1 [expr {$x + $strap_half}]
+                    incr widened
+                }
+                odb::dbBox_create $wide_pin $layer $x0 $y0 $x1 $y1
+            }
+            $wide_pin setPlacementStatus $status
+        }
+    }
+
     puts [format "%-32s %d" "$upper_rail_layer rails of $net_name" [llength $rails]]
+    puts [format "%-32s %d" "$strap_layer pins of $net_name widened" $widened]
     puts [format "%-32s %d" "$strap_layer straps of $net_name" [llength $straps]]
     puts [format "%-32s %d" "V8 arrays of $net_name" $arrays]
 }

@@ -118,7 +118,9 @@ set strap_pitch      2.7
 # Straps of 0.5 um and wider need 0.5 um to the next strap, which leaves
 # 0.55 um at this width and pitch.
 set strap_width      0.8
-set ring_width       0.5
+# Below the wide-wire class of 0.5 um, whose 0.5 um spacing the ring's
+# 0.3 um gap between the nets would break
+set ring_width       0.48
 set ring_spacing     0.3
 set ring_offset      0.6
 set supply_pin_layer M9

@@ -11,7 +11,12 @@ import odb
 # --------------------------------------------------------------------------
 # Targets of the specification
 # --------------------------------------------------------------------------
+UTILIZATION_TARGET = 0.54
 UTILIZATION_TOLERANCE = 0.01
+KEEPOUT_UM = 24.0
+MACRO_HALO_UM = 2.0
+ASPECT_RATIO = 1.5
+ASPECT_TOLERANCE = 0.005
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 RAIL_LAYERS = ("M1", "M2")
@@ -78,7 +83,7 @@ class Checker:
         self.final = final
         self.results = []
         die = box(self.block.getDieArea())
-        size = round(float(self.settings["keepout_size"]) * self.dbu)
+        size = round(KEEPOUT_UM * self.dbu)
         self.die = die
         self.core = box(self.block.getCoreArea())
         self.keepout = (die[2] - size, die[1], die[2], die[1] + size)
@@ -97,7 +102,7 @@ class Checker:
     # Utilization
     # ----------------------------------------------------------------------
     def free_area(self):
-        halo = round(float(self.settings["macro_halo"]) * self.dbu)
+        halo = round(MACRO_HALO_UM * self.dbu)
         blocked = [clip(self.keepout, self.core)]
         for inst in self.macros:
             b = box(inst.getBBox())
@@ -119,7 +124,7 @@ class Checker:
 
     def utilization(self):
         failures = []
-        target = float(self.settings["target_util"])
+        target = UTILIZATION_TARGET
         growth = float(self.settings["cell_growth"])
         free = self.free_area()
         cells = self.cell_area()
@@ -392,8 +397,25 @@ class Checker:
                     loads.append(iterm)
         return loads, ports
 
+    # ----------------------------------------------------------------------
+    # Flow settings and outline against the specification
+    # ----------------------------------------------------------------------
+    def outline(self):
+        failures = []
+        for name, value in (("target_util", UTILIZATION_TARGET), ("keepout_size", KEEPOUT_UM),
+                            ("macro_halo", MACRO_HALO_UM), ("aspect_ratio", ASPECT_RATIO)):
+            if name not in self.settings:
+                failures.append(f"the flow settings have no {name}")
+            elif abs(float(self.settings[name]) - value) > 1e-9:
+                failures.append(f"the flow sets {name} {self.settings[name]}, not {value:g}")
+        width = self.um(self.die[2] - self.die[0])
+        height = self.um(self.die[3] - self.die[1])
+        if abs(width / height - ASPECT_RATIO) > ASPECT_TOLERANCE:
+            failures.append(f"die {width:.3f} x {height:.3f} um is not {ASPECT_RATIO:g}:1")
+        self.record("outline", failures, f"die {width:.3f} x {height:.3f} um, {width * height:.0f} um2")
+
     def run(self):
-        for check in (self.utilization, self.keepout_check, self.pins, self.macro_orientation,
+        for check in (self.outline, self.utilization, self.keepout_check, self.pins, self.macro_orientation,
                       self.routing_layers, self.scan_chains):
             check()
         failed = 0

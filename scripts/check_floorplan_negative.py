@@ -8,7 +8,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import Checker, read_settings  # noqa: E402
+from check_floorplan import UTILIZATION_TARGET, Checker, read_settings  # noqa: E402
 
 PORT = "pix_in_tdata[0]"
 
@@ -42,7 +42,7 @@ def grown_cells(db_path, settings, out_dir, final):
     checker = Checker(db_path, settings, final)
     free = checker.free_area()
     values = read_settings(settings)
-    bad_util = float(values["target_util"]) + EXCESS
+    bad_util = UTILIZATION_TARGET + EXCESS
     if final:
         master = db.findMaster(EXTRA_MASTER)
         dbu = block.getDbUnitsPerMicron()
@@ -56,6 +56,15 @@ def grown_cells(db_path, settings, out_dir, final):
     bad_db = os.path.join(out_dir, "cells_grown.odb")
     odb.write_db(db, bad_db)
     return bad_db
+
+
+def changed_settings(settings, out_dir):
+    """A copy of the flow settings with a utilization target off the specification's."""
+    bad = os.path.join(out_dir, "settings_changed.tcl")
+    with open(settings) as source, open(bad, "w") as copy:
+        for line in source:
+            copy.write("set target_util      0.51\n" if line.startswith("set target_util") else line)
+    return bad
 
 
 def caught(bad_db, settings, final, check, needle):
@@ -79,7 +88,9 @@ def main(argv):
                    "off the target")
     print(f"negative test: cell area {EXCESS:.0%} of the free area over the target "
           f"{'caught' if cells else 'NOT caught'}")
-    return 0 if port and cells else 1
+    target = caught(db_path, changed_settings(settings, out_dir), final, "outline", "target_util")
+    print(f"negative test: utilization target 51% in the settings {'caught' if target else 'NOT caught'}")
+    return 0 if port and cells and target else 1
 
 
 if __name__ == "__main__":
