@@ -932,26 +932,41 @@ east (6 VDD and 12 VSS points), the drop was 1.88% on VDD and 2.74% on VSS.
 The core clock enters at ``clk`` on the south edge and is distributed by
 buffered trees of ``BUFx12f`` cells. The registers on the free clock form
 one tree, the clock gates another, and each clock gate drives a tree of its
-own. ``pclk`` has a small tree of the same buffer. Clock wires are estimated on M5 while the tree is built, because the
-platform's default clock wire is more than twice as resistive as M5 and
-would size the tree for delay that it does not have.
+own. ``pclk`` has a small tree of the same buffer. Clock wires are estimated
+on M5 while the tree is built, because the platform's default clock wire is
+more than twice as resistive as M5 and would size the tree for delay that it
+does not have. The clock buffers, the gates and their feed buffers are SLVT.
+The LVT tree of run clean-1 put the latest register at 413 ps and the mean
+at 390 ps, and the few thousand clock cells add little leakage.
 
-The setup budget of section 4 leaves 60 ps for skew and OCV. With the 5%
-derates on the clock path below the last shared buffer, about half of a
-350 ps insertion, OCV takes about 17 ps, so every register should arrive
-within 30 ps of the mean. The port budgets count from the mean register
-arrival, so the insertion delay does not reduce them, but the spread of the
-port registers about that mean does. The targets at the slow corner are
-given in the following table.
+The plan's insertion of 350 ps was a first estimate. The tree's structure
+gives the delay of the latest register as follows, at the slow corner on
+the placement estimate (run clean-3 at the tree stage). The wire from the
+``clk`` pin on the south edge to the root buffer at the centre of the
+registers takes about 80 ps. Six ``BUFx12f`` levels, three of them added by
+the builder to balance the gates' tree against the free tree, take about 20
+ps each to the gate feeds. The feed buffer and the ``ICGx3`` take about 38
+ps, and the two levels of the gate's own tree about 45 ps. The mean is
+therefore about 330 ps (328.8 ps measured), and the latest register, 30 ps
+later, about 360 ps, which is the target. The setup budget of section 4
+leaves 60 ps for skew and OCV. With the 5% derates on the clock path below
+the last shared buffer, about half of the insertion, OCV takes about 17 ps,
+so every register should arrive within 30 ps of the mean. The port budgets
+count from the mean register arrival, so the insertion delay does not reduce
+them, but the spread of the port registers about that mean does. The
+targets at the slow corner are given in the following table.
 
 =============================================  ========
 Figure                                         Target
 =============================================  ========
-Insertion delay, ``clk`` port to register      350 ps
+Insertion delay, ``clk`` port to register      360 ps
 Register arrival about the mean                30 ps
 Clock-pin slew at the typical corner           60 ps
 Setup repair margin                            10 ps
 Hold repair margin, slow and fast corners      10 ps
+Hold margin of the change on the extraction    5 ps
+Slew margin at placement, before route         20%, 10%
+Slew margin of the change on the extraction    10%
 =============================================  ========
 
 The ten SRAMs run on the free clock. Their inputs need about 50 ps of hold
