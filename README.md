@@ -11,69 +11,66 @@ level `tnr`, with about 50,000 standard cells and ten SRAM macros.
 
 ## Status
 
-The block is **not signed off**. `make signoff` has been run once from a
-clean checkout (run clean-1, commit 50a8d69): it rebuilt every stage from
-the RTL to GDS in 1 hour 40 minutes, routed with no violation, wrote the
-hand-off views and ran one complete `signoff run` in both modes at SS, TT
-and FF, 2 hours 12 minutes in all (`runs/clean_rebuild.rst`). Its first verdict was SIGNOFF FAIL only because
-the pending row of the routing group no longer covered anything; with that
-row removed, the same sign-off run on the same database ends **SIGNOFF
-OPEN**: 25 groups pass, and rtl, slack and electrical are open.
-The own checks pass on its final database. The figures below are those of
-run clean-1 (`runs/signoff.csv`). Since commit 50a8d69 the flow has changed
-only in the change stage, which is off by default, in report names and in
-`make signoff` running the own checks whatever the verdict, so the same
-stages run today.
+The block is **not signed off**. The figures below come from three runs,
+each named in the table. Run clean-1 (commit 50a8d69) is the last complete
+`make signoff` from a clean checkout, and its sign-off ended SIGNOFF OPEN
+with rtl, slack and electrical open (`runs/clean_rebuild.rst`). Run
+function-2 (commit e465d38) is the function group on today's RTL and bench
+(`runs/function.rst`). Run clean-3 is `make signoff` from a clean checkout
+of commit f996773, which carries every change below; it is still running,
+and the table gives its figures only up to the stages that it has reached.
 
-Three groups stay open in `signoff/pending`: hold misses of 3 to 14.5 ps
-at 1 to 20 endpoints at FF and TT, slew on nets that the case analysis holds
-constant and on scan enable pins at FF, and the comparison with the RTL,
-where synthesis merges registers that only ever hold equal values once
-written. An engineering change stage on the routed database, which repairs
-both modes, is in the flow behind `make ECO=1`. Routing its touched nets
-alone stopped twice on a pin without an access point, so it routes the
-block whole again; run clean-2 took the routed database of run clean-1
-through it to sign-off (commit af4f42f, 0 router violations): hold improved
-to -1.5 ps in func and -6.7 ps at 15 endpoints in shift at FF, but the new
-route left 63 scan enable pins over the slew limit at SS and 110 at FF (up
-to 0.36 ns), so neither group closes and the stage stays off by default. A trial synthesis that keeps every register cuts the
-RTL comparison's misses from 465 registers, 4 outputs and 37 macro inputs to
-26 registers; it has not been routed.
+Since run clean-1 the RTL holds each stored value once and synthesis keeps
+every register, so that the netlist compares register by register with the
+RTL (the rtl group passed on the synthesized netlist). The outline is sized
+so that the routed cells fill 54% of the free area, from the growth that
+run clean-1 measured: die 194.022 x 129.330 um, 25,093 um2. The power grid
+has M8 copies of every rail and 0.8 um M9 straps, because the chip feeds
+each net only at points 50 um apart, which sign-off now uses. scan_en and
+test_mode get buffer trees at placement, the clock cells are SLVT, and the
+change stage on the routed database repairs slew and hold in both modes on
+the block's own extraction and is on by default. The bench runs the
+product's frame size (2,160 rows, 30 stripes). The reviews of the first
+full pass and of the new outline and grid are in the design review.
 
-The RTL is frozen at commit acd3d4a, and the outline is derived from its
-scan netlist (section 11.1 of the specification), now with a 2.16 um gap
-between the rows of each macro column: die 197.262 x 131.490 um. Later RTL
-changes need a reason from a report, a review or a failing test. The bench
-changes since then touch only the testbench. The block is one level with no
+Open in `signoff/pending`: the spread of the register arrivals about their
+mean (34.4 ps at the tree stage of run clean-3 against 30 ps). Every sign-off
+group stays to be judged on run clean-3. The block is one level with no
 hardened partition, so flat timing across a hierarchy does not apply.
 
-| Target | Limit | Measured (run clean-1) | State |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, 27 ps uncertainty | +27.2 ps worst slack (func SS) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | func FF -3.0 ps at 1 endpoint; shift TT -6.8 ps at 2, shift FF -14.5 ps at 20 (a pclk-to-clk synchronizer input); SS met in both modes | open |
-| APB clock | 5.0 ns, 150 ps uncertainty | met in both modes | met |
-| Port budgets | 360 / 500 / 450 / 2,250 ps | met | met |
-| Modes | `func` and `shift` | both run by the command; hold open in both | open |
-| Clock tree | registers within 30 ps of the mean; 350 ps insertion (clock plan) | 23.8 ps; latest register 413.3 ps, mean 389.5 ps | spread met, insertion missed |
-| Full scan | 12 chains within one flop | 12 chains of 958 and 959 flops, shift simulation passes on the final netlist | met |
-| Standard cells | about 50,000 (ceiling 100,000) | 51,691 synthesized, 54,311 placed with tree and repair | met |
-| Utilization | 54% of the free area | 54.0% planned from the frozen scan netlist (54.8% from today's), 51.0% placed | met |
-| Throughput | at most 6,000 fill cycles a stripe | 1,747 | met |
-| Latency coordinate to pixel | at most 8 cycles | 7 | met |
-| Power | none | 23.3 mW at TT on the workload | recorded |
-| Static IR drop | at most 3% a rail | 0.72% (5.0 mV) at TT, fed over the M9 pins | met |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 6.5%, RVT 64.1%, 204.3 uW leakage at TT | met |
-| Bench | every run passes | every run on the RTL | met |
-| Gate-level bench | every run passes | 20 of 20 on the synthesized and final netlists | met |
-| Coverage | 90% of lines and branches | 98.9% and 98.4% | met |
-| Mutants | 85% overall, 70% in control | 96.7% and 100% | met |
-| Equivalence | final netlist to synthesis | proved | met |
-| RTL comparison | final netlist to RTL | 465 registers, 4 outputs and 37 macro inputs differ from arbitrary start states | open |
-| Routing | no violation | 0 router violations, 308.5 mm of wire | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 15 pins over the slew limit at SS, 85 at FF (worst 0.57 ns); every port buffered | open |
-| DRC, LVS, antennas, grid | clean | DRC 0, LVS and grid pass; the kit has no antenna rules | met |
+The RTL is frozen at commit e465d38. Later RTL changes need a reason from a
+report, a review or a failing test.
 
-## Layout of the repository
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 909 ps, 27 ps uncertainty | +27.2 ps worst slack | clean-1 | to be judged on clean-3 |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | func FF -3.0 ps at 1 endpoint, shift FF -14.5 ps at 20 | clean-1 | open |
+| APB clock | 5.0 ns, 150 ps uncertainty | met in both modes | clean-1 | to be judged on clean-3 |
+| Port budgets | 360 / 500 / 450 / 2,250 ps | met | clean-1 | to be judged on clean-3 |
+| Clock tree, insertion | 360 ps, derived from the tree (specification 12.1) | latest register 359.4 ps, mean 328.8 ps, at the tree stage | clean-3 | met at the tree stage |
+| Clock tree, spread | registers within 30 ps of the mean | 34.4 ps at the tree stage | clean-3 | open |
+| Full scan | 12 chains within one flop | 12 chains of 963 flops at placement | clean-3 | met at placement |
+| Standard cells | about 50,000 (ceiling 100,000) | 52,185 synthesized, 53,822 after global route | clean-3 | met |
+| Die area | at most 25,300 um2 | 25,093 um2 | clean-3 | met |
+| Utilization | 54% of the free area within one point, routed | 53.6% after global route | clean-3 | to be judged on the final database |
+| Throughput | at most 6,000 fill cycles a stripe | 1,747 on a 2,160-row stripe after `CTRL.ENABLE`, 1,702 mid-frame | function-2 | met |
+| Latency coordinate to pixel | at most 8 cycles | 7 on every pixel, by a bench assertion | function-2 | met |
+| Power | none | 23.3 mW at TT on the earlier, shorter window (estimate: fakeram power) | clean-1 | not measured on the full-height window |
+| Static IR drop | at most 3% a rail, fed at points 50 um apart | 2.20% VDD, 1.89% VSS with this grid on run clean-1's routed block (estimate: fakeram power) | clean-1 | to be judged on clean-3 |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 6.5%, RVT 64.1%, 204.3 uW leakage at TT | clean-1 | to be judged on clean-3 |
+| Bench | every run passes | 11 of 11 on the RTL | function-2 | met |
+| Gate-level bench | every run passes | 20 of 20 with the earlier ten runs | clean-1 | not run with `wide` and the full-height `workload` |
+| Coverage | 90% of lines and branches | 98.9% and 98.4% | function-2 | met |
+| Mutants | 85% overall, 70% in control | 96.7% and 95%; survivors: the search's active flag, the APB request hold outside idle | function-2 | met |
+| RTL comparison | final netlist to RTL | 7 of 7 items pass on the synthesized netlist | synthesis of e465d38 | to be judged on clean-3 |
+| Routing | no violation | 0 router violations | clean-1 | to be judged on clean-3 |
+| Slew, capacitance | Liberty and SDC limits | 15 pins over the slew limit at SS, 85 at FF | clean-1 | open |
+| DRC, LVS, grid | clean | DRC 0, LVS and grid pass | clean-1 | to be judged on clean-3 |
+
+Figures that rest on the fakeram abstracts (typical-only timing and no
+layout) are estimates: the SRAM paths in every timing figure, the power and
+the drop.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -103,12 +100,13 @@ Nothing else is installed; `.ci/run` installs `make` and `bc` where missing.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: model self-test, cases, bench, coverage and mutants, flow through placement, early sign-off, floorplan check and its negative test |
-| `make bench` | the testbench on the RTL with Verilator |
+| `make bench` | the testbench on the RTL with Verilator, with the latency assertion; `tests/run_bench.sh --radius 2` (or 3) runs it at other search radii |
 | `make place` | synthesis, floorplan, power grid and placement |
-| `make finish` | clock tree, routing, fill, GDS and SPEF; with `ECO=1`, the engineering change on the routed database before fill |
+| `make finish` | clock tree, routing, the engineering change on the routed database (off with `ECO=0`), fill, GDS and SPEF |
 | `make handoff` | abstract LEF and one Liberty model a corner from the final database |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks |
-| `make checks` | the own checks: four-state reset simulation, Vt mix, scan shift, floorplan rules |
+| `make checks` | the own checks: four-state reset simulation, Vt mix, scan shift, floorplan rules on the final database |
+| `make checks-negative` | each own check on a bad input, which it must fail |
 
 `build/` is a scratch folder; make it a link to a cache folder to keep long
 runs.
