@@ -19,34 +19,77 @@ corner, so the chip may route over it on M6 and above.
 2. Views
 ========
 
-The hand-off views are listed in the following table. ``make finish``
-builds the GDS, the DEF, the netlist and the SPEF, and ``make handoff``
-builds the abstract and the timing models from the final database. Each
-timing model is written in a session of its own, from the functional
-constraints without driving cells, so that no driver delay is counted into
-its arcs. None of the views is kept in the repository.
+The hand-off views are built from the final database. ``make finish`` writes
+the database, the GDS, the netlist and the SPEF, and ``make handoff`` builds
+the abstract, the constraints, the timing models and the Vt report from them,
+each view in an OpenROAD session of its own. The views are listed in the
+following table, with their files in ``build/tnr/final``. MODE is ``func`` or
+``shift``, and CORNER is ``ss``, ``tt`` or ``ff``.
 
-==============  ===========================================  =============================
-View            File                                         Made by
-==============  ===========================================  =============================
-GDS             ``build/tnr/final/tnr.gds``                  ``make finish``
-Netlist         ``build/tnr/final/tnr.v``                    ``make finish``
-SPEF            ``build/tnr/final/tnr.spef``                 ``make finish``
-LEF             ``build/tnr/final/tnr.lef``                  ``make handoff``
-Liberty         ``build/tnr/final/tnr_slow.lib``,            ``make handoff``
-                ``build/tnr/final/tnr_fast.lib``
-SDC             ``constraints/tnr_func.sdc``,                in the repository
-                ``constraints/tnr_shift.sdc``
-Vt report       ``make vt-report``                           from the final database
-==============  ===========================================  =============================
+=========  ==========================  ===================  ==============
+View       File                        Made by              In repository
+=========  ==========================  ===================  ==============
+GDS        ``tnr.gds``                 ``make finish``      no
+Netlist    ``tnr.v``                   ``make finish``      no
+SPEF       ``tnr.spef``                ``make finish``      no
+LEF        ``tnr.lef``                 ``make handoff``     ``views/``
+SDC        ``tnr_MODE_CORNER.sdc``     ``make handoff``     ``views/``
+Liberty    ``tnr_MODE_CORNER.lib``     ``make handoff``     ``views/``
+Vt report  ``tnr_vt.txt``              ``make handoff``     ``views/``
+=========  ==========================  ===================  ==============
 
-The abstract leaves the keep-out open below M6. The timing models are for
-the functional mode only, and their constraints are characterized at an
-ideal input edge. ``scan_en`` and ``test_mode`` have no arcs, because the
-functional constraints hold them.
+``make handoff-views`` copies the LEF, the SDC, the Liberty models and the
+Vt report into ``views/``. The sign-off compares each of them with the view
+just built, so the committed copies must be renewed after every final run.
+ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 
-The SRAM macros are the kit's fakeram abstracts, which have no layout and only
-a typical timing view. Every figure that rests on them is an estimate.
+The abstract leaves the keep-out open below M6.
+
+Each timing model is written with only its corner's Liberty loaded and the
+SPEF read for that corner, from the SDC of its mode and corner without
+driving cells, so that no driver delay is counted into its arcs. The models
+are characterized at an ideal input edge. The functional models hold
+``test_mode`` and ``scan_en`` at 0, so neither has arcs there. The shift
+models give the scan ports their arcs, so that the chip can time its scan
+connections. They are written with ``scan_en`` free, because OpenSTA passes
+no clock edge through a clock gate whose test enable is held at 1, and
+``scan_en`` drives those enables. The shift models therefore also carry the
+capture paths at the shift clock, and ``scan_en`` has setup and hold arcs.
+
+The Vt report gives the standard cells of the final database by Vt class,
+with their count, area and leakage at TT, and the total. Fill, decap and tap
+cells and the SRAM macros are not counted. The limits of the Vt mix are
+checked by ``make check-vt``.
+
+The SRAM macros are the kit's fakeram abstracts, which have no layout and
+only a typical timing view. Every figure that rests on them is an estimate.
+
+2.1 Constraints
+---------------
+
+The project's constraints (``constraints/tnr_func.sdc`` and
+``constraints/tnr_shift.sdc``) count every port budget from the mean clock
+arrival at the block's registers. They take that reference from a helper of
+the sign-off tool, which names the register nearest the mean with
+``-reference_pin`` and is installed only with that tool. The hand-off SDC is
+self-contained instead, and is written for each mode and corner. The
+project's constraints are read on the final database with the SPEF of that
+corner and written back by the timer, and each reference pin is replaced by
+its clock arrival at that corner, so that every port delay counts from the
+clock port. An input delay becomes the budget plus that arrival, and an
+output delay the budget minus it. The late arrival is used for ``-max``
+delays and the early arrival for ``-min`` delays, as the timer uses them, and
+both are given in a comment at the head of each file.
+
+Everything else (clocks, uncertainty, case analysis, derates, drivers and
+loads, and the exceptions) is as in the project's constraints, written out
+port by port and cell by cell. The reasons for the exceptions are given in
+the project's constraints. The files of one mode differ only in their port
+delays, and a chip's timing tool reads the file of the corner that it times.
+
+On the final database of run clean-2, the hand-off SDC gave the same worst
+setup and hold slack at every port as the project's constraints, to within
+0.001 ps, in both modes at SS, TT and FF.
 
 3. Clocks and resets
 ====================

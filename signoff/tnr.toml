@@ -114,3 +114,76 @@ names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_penable", "pix_in_td
           "pix_in_tdata[11]", "pix_in_tdata[12]", "pix_in_tdata[13]", "pix_in_tdata[14]",
           "pix_in_tdata[15]", "ref_tdata[60]", "ref_tdata[61]", "ref_tdata[62]", "ref_tdata[63]"]
 reason = "byte offset and protection are ignored by the interface, the access starts in the setup phase and ends four or more cycles later so PENABLE adds nothing, and the unused high bits of pixel and reference words are zero"
+
+# ---------------------------------------------------------------------------
+# Planted faults
+# ---------------------------------------------------------------------------
+# Design review findings, each brought back into the RTL
+[[fault]]
+name  = "gyro_table_overwrite"
+patch = "faults/r1_gyro_full.patch"
+fails = "bench:run/test=starvation"
+
+[[fault]]
+name  = "apb_reset_no_recovery"
+patch = "faults/r2_apb_recover.patch"
+fails = "bench:run/test=apb_reset"
+
+[[fault]]
+name  = "core_reset_runs_pending_access"
+patch = "faults/r2_core_pending.patch"
+fails = "bench:run/test=short_reset"
+
+[[fault]]
+name  = "stale_reference_words"
+patch = "faults/r3_stale_words.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name  = "rows_before_marker"
+patch = "faults/s1_early_rows.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name  = "short_reset_missed"
+patch = "faults/s2_reset_flag.patch"
+fails = "bench:run/test=short_reset"
+
+# Own checks, each on a broken input. A copy holds no earlier stage than the
+# database that it needs, so make is told never to remake that database (-o).
+[[fault]]
+name    = "xreset_unknown_ready"
+patch   = "faults/xreset_sample_valid.patch"
+command = "make TNR_BUILD=build/tnr check-xreset"
+says    = "gyro_ready unknown"
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "openroad -python -no_splash -exit faults/break_database.py scan build/tnr/final/tnr.odb"
+command = "make TNR_BUILD=build/tnr -o build/tnr/final/tnr.odb check-scan"
+says    = "SCAN ERROR chain"
+needs   = ["build/tnr/final/tnr.odb"]
+
+[[fault]]
+name    = "slvt_over_cap"
+build   = "openroad -python -no_splash -exit faults/break_database.py slvt build/tnr/final/tnr.odb"
+command = "make TNR_BUILD=build/tnr -o build/tnr/final/tnr.odb check-vt"
+says    = "above 28%"
+needs   = ["build/tnr/final/tnr.odb"]
+
+[[fault]]
+name    = "port_on_wrong_edge"
+build   = "openroad -python -no_splash -exit faults/break_database.py port build/tnr/final/tnr.odb"
+command = "make TNR_BUILD=build/tnr -o build/tnr/final/tnr.odb check-layout"
+says    = "pix_in_tdata[0] is on the east edge"
+needs   = ["build/tnr/final/tnr.odb"]
+
+# The placed block is given a quarter more cell area than its outline was
+# sized for, as the plan's first estimate of 0.12 um2 a cell would have
+# left it (design review, R4).
+[[fault]]
+name    = "outline_from_first_estimate"
+build   = "openroad -python -no_splash -exit faults/break_database.py area build/tnr/place.odb"
+command = "make TNR_BUILD=build/tnr -o build/tnr/place.odb check-floorplan"
+says    = "planned utilization"
+needs   = ["build/tnr/place.odb"]

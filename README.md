@@ -84,7 +84,8 @@ the drop.
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their make rules |
 | `scripts/` | own checks and report scripts |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration, locked limits, feed points, open items |
+| `faults/` | deliberate test bugs that the sign-off plants in copies of the project |
 | `runs/` | table of runs, run records and layout pictures |
 
 ## Tools
@@ -103,7 +104,8 @@ Nothing else is installed; `.ci/run` installs `make` and `bc` where missing.
 | `make bench` | the testbench on the RTL with Verilator, with the latency assertion; `tests/run_bench.sh --radius 2` (or 3) runs it at other search radii |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, the engineering change on the routed database (off with `ECO=0`), fill, GDS and SPEF |
-| `make handoff` | abstract LEF and one Liberty model a corner from the final database |
+| `make handoff` | abstract LEF, self-contained SDC and Liberty model of each mode at SS, TT and FF, and the Vt report, from the final database |
+| `make handoff-views` | copies the LEF, SDC, Liberty models and Vt report into `views/`, which the sign-off compares with each fresh build |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks |
 | `make checks` | the own checks: four-state reset simulation, Vt mix, scan shift, floorplan rules on the final database |
 | `make checks-negative` | each own check on a bad input, which it must fail |
