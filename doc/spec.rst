@@ -751,8 +751,19 @@ keep a hold multiplexer at each flop. The test enable ``SE`` of every
 inferred gate is tied to ``scan_en``, so every gated clock runs during
 shift. The gates are named ``clock_gate_N``. The netlist holds 196, of which
 the floorplan removes the 4 whose enable is constant, and the rest are sized
-to ``ICGx3`` before the clock tree is built. While
-``test_mode`` is 1 the SRAM chip enables are held low.
+to ``ICGx3`` before the clock tree is built. While ``test_mode`` is 1 the
+SRAM chip enables are held low.
+
+``scan_en`` reaches every scan flop and clock gate (about 11,750 pins) and
+``test_mode`` the SRAM enable gates. Both are distributed as the nets that
+they are, although the functional constraints hold them constant. Each
+enters through a port buffer, and the placement stage repairs them with the
+case analysis lifted, so that each gets a buffer tree built from the places
+of its loads (run clean-3: 191 buffers on 14 nets), with a 20% slew margin
+for the routed wires. The stages before route repair them again with 10%,
+and the change on the routed database with 10% on the extraction. Every
+pin must meet the Liberty and SDC slew and capacitance limits at SS, TT and
+FF in both modes.
 
 11. Floorplan
 =============
@@ -1004,26 +1015,30 @@ cross it only on M6 and M7. The global router holds back capacity by layer
 for pin access: half of M2, 30% of M3, 20% of M4 and M5 and 15% of M6 and
 M7. The route is taken in the following order:
 
-#. Global route of the database with its clock tree, which must finish
-   without overflow. The run stops there otherwise.
+#. Repair of slew and capacitance with ``scan_en`` and ``test_mode``
+   free, with a 10% margin, and global route of the database with its
+   clock tree, which must finish without overflow. The run stops there
+   otherwise.
 #. Repair on global-route parasitics, setup first and then hold at both
    corners.
 #. Antenna repair. The ASAP7 technology LEF states no antenna rules.
 #. Detailed route at a fixed count of 12 threads (8 up to run route-3), so
    that a run repeats exactly. The result must carry no violation.
-#. With ``make ECO=1``, an engineering change on the routed database, one
-   session a mode, each with ``scan_en`` and ``test_mode`` free: slew and
-   capacitance are repaired with a 20% margin and hold with a 5 ps margin,
-   on placement parasitics, first in ``func`` and then in ``shift``, where
-   the paths between ``pclk`` and ``clk`` are timed. Only buffers and sizes
-   change, and the global routes of the touched nets are made again. The
-   flow cannot time shift mode with the scan enable held at 1, because
-   OpenSTA passes no clock edge through a clock gate whose test enable is
-   held; with it free, both the scan and the data inputs are timed, which
-   covers the held case. Routing only the touched nets stopped twice on a
-   pin without an access point, so the change is routed whole again on its
-   global routes. The stage is off by default until it has routed clean
-   and passed sign-off.
+#. An engineering change on the routed database, on by default (``make
+   ECO=0`` leaves it out), one session a mode, each with ``scan_en`` and
+   ``test_mode`` free. The block is extracted as sign-off extracts it, with
+   the platform's via resistances, and each corner reads the SPEF on its
+   own. Slew and capacitance are repaired with a 10% margin and hold with a
+   5 ps margin, first in ``func`` and then in ``shift``, where the paths
+   between ``pclk`` and ``clk`` are timed. Only buffers and sizes change,
+   and the global routes of the touched nets are made again. The flow
+   cannot time shift mode with the scan enable held at 1, because OpenSTA
+   passes no clock edge through a clock gate whose test enable is held.
+   With it free, both the scan and the data inputs are timed, which covers
+   the held case. Routing only the touched nets stopped on a pin without an
+   access point (run clean-2), and in a later trial the router's first pass
+   grew to hundreds of thousands of markers, so the change is routed whole
+   again on its global routes.
 #. Filler cells in every row, with the taps kept and every supply pin
    connected.
 #. Extraction with the platform's rules, read once for each corner, for the
