@@ -16,6 +16,22 @@ keep-out in its south-east corner, which holds the SoC's thermal sensor and
 process monitor. The block has no cells and no routing below M6 in that
 corner, so the chip may route over it on M6 and above.
 
+The die is 194.022 x 129.330 um. The pins lie on the edges given in the
+following table, on M4 on the west and east edges and on M5 on the north and
+south edges. The south pins lie west of the keep-out. Signals use M2 to M7
+inside the block, and M8 and M9 carry only its power grid, so the chip may
+not route over the block on M8 or M9 except for its supply connections.
+
+======  ===========================================================  ======
+Edge    Ports                                                        Pins
+======  ===========================================================  ======
+West    ``pix_in_*``                                                 21
+East    ``pix_out_*``, ``mv_*``                                      55
+North   ``ref_*``, ``fetch_*``                                       102
+South   ``gyro_*``, ``apb_*``, clocks, resets, ``test_mode``,        184
+        ``scan_*``
+======  ===========================================================  ======
+
 2. Views
 ========
 
@@ -103,7 +119,12 @@ in reset, and every valid output is low then.
 In scan test both clocks are driven in phase at 100 MHz, with ``test_mode``
 and ``scan_en`` at 1. The 12 scan chains run from ``scan_in[i]`` to
 ``scan_out[i]``. Every scan flop of the kit has an inverting output, so a
-chain inverts its data when its length is odd.
+chain inverts its data when its length is odd. The chains hold 963 flops
+each (run clean-3), and a lockup latch (``DLLx1``) stands wherever a chain
+passes from one clock to the other, so the chip need add none. The scan
+ports have a budget of 2.0 ns at the shift clock of 10 ns, and the shift
+timing models carry their arcs (section 2). No chain ends on a
+synchronizer's first stage.
 
 4. Port timing
 ==============
