@@ -30,13 +30,16 @@ R1     high      A 128-entry table holding two whole frames  Ring that keeps sam
                  while the current frame is still being      at the end of a frame's last stripe, and     row bit-exact, ready-low time
                  processed, so later stripes use wrong       holds ``gyro_ready`` low while full. At      printed)
                  orientations.                               most 63 samples a frame.
-R2     high      Toggle handshakes reset on one side only    Four-phase handshake, idle with both lines   ``test=apb_reset``,
-                 repeat or invent an APB access after a      low, each reset clears only its own line,    ``test=core_reset``
-                 reset of one side.                          core waits for the request low after its
-                                                             reset, pending accesses end with PSLVERR.
-R3     high      After a core reset the DMA still returns    Marker request after every reset, beats      ``test=core_reset``
-                 words of old requests, which are stored as  discarded up to a marker beat.
-                 the next stripe's rows.
+R2     high      Toggle handshakes reset on one side only    Four-phase handshake, idle with both lines   ``test=apb_reset`` (recovery
+                 repeat or invent an APB access after a      low, each reset clears only its own line,    time of the first access
+                 reset of one side.                          core waits for the request low after its     after every APB reset, cut-off
+                                                             reset, pending accesses end with PSLVERR.    read of ``IMG_SIZE`` then
+                                                                                                          ``ID``), ``test=short_reset``,
+                                                                                                          ``test=core_reset``
+R3     high      After a core reset the DMA still returns    Marker request after every reset, beats      ``test=core_reset`` (stale
+                 words of old requests, which are stored as  discarded up to a marker beat.               rows returned 6,000 cycles
+                 the next stripe's rows.                                                                  late, after the next frame
+                                                                                                          has started)
 R4     high      The outline was sized at 0.12 um2 a cell,   0.15 um2 a cell for the estimate, outline    Area report of the first scan
                  ignoring about 8,000 scan flops, so         fixed at RTL freeze from the scan netlist    netlist, floorplan check
                  utilization would reach 63 to 78%.          area plus 15%.                               after placement
@@ -72,11 +75,11 @@ The cases of the second review are listed in the following table.
 =====  ========  ==========================================  ==========================================  ==============================
 ID     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ==============================
-S1     high      Two core resets within the DMA latency      No row request is sent after a reset until   ``test=core_reset``
-                 leave two markers in flight, and the first  a marker beat has arrived, and every later
-                 one ends the discard while the second       marker beat is discarded. Stale words then
-                 reset's stale words are still queued.       always lie before the first marker that
-                                                             ends the discard.
+S1     high      Two core resets within the DMA latency      No row request is sent after a reset until   ``test=core_reset`` (both
+                 leave two markers in flight, and the first  a marker beat has arrived, and every later   markers held in the DMA until
+                 one ends the discard while the second       marker beat is discarded. Stale words then   the next frame has started,
+                 reset's stale words are still queued.       always lie before the first marker that      row requests checked against
+                                                             ends the discard.                            the returned marker beat)
 S2     high      A core reset shorter than a ``pclk``        The core's reset flag seen by the APB side   ``test=short_reset``
                  period is missed by the APB side, and a     stays set until the core has seen the
                  pending access waits forever.               request low after its reset.

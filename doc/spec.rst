@@ -781,13 +781,13 @@ counted at the area of its scan twin, times the growth from the scan
 netlist to the routed block that run clean-1 measured. The outline is
 derived in the following table.
 
-=========================================  ================  ==============
-Item                                       Value             Source
-=========================================  ================  ==============
-Scan netlist cell area, run clean-1        8,079.0 um2       floorplan
-Routed cell area, run clean-1              8,644.5 um2       sign-off
+=========================================  ======================  ==========
+Item                                       Value                   Source
+=========================================  ======================  ==========
+Scan netlist cell area, run clean-1        8,079.0 um2             floorplan
+Routed cell area, run clean-1              8,644.5 um2             sign-off
 Growth, scan netlist to routed block       1.070
-Scan netlist cell area at RTL freeze       8,145.0 um2       floorplan
+Scan netlist cell area at RTL freeze       8,145.0 um2             floorplan
 Predicted routed cell area                 8,715 um2
 Free area at 54%                           16,139 um2
 Ten macros                                 5,317 um2
@@ -795,7 +795,7 @@ Core, with halos and keep-out as blocked   189.702 x 125.010 um
 Die, with 2.16 um core margin              194.022 x 129.330 um
 Die area                                   25,093 um2
 Planned utilization of the free area       54.0%
-=========================================  ================  ==============
+=========================================  ======================  ==========
 
 The halos and the keep-out are counted by the area that they really block
 inside the core, because the macros sit flush with the core edge, and the
@@ -1113,11 +1113,23 @@ Run                 Content                                                     
                     held, a second reset while the first marker is still in
                     the DMA, an access and a gyro transfer in the first cycle
                     after it, discard up to the next frame start, then two
-                    stripes bit-exact and ``ERRORS`` zero.
+                    stripes bit-exact and ``ERRORS`` zero. The rows
+                    outstanding at the first reset, and every request queued
+                    behind them, return 6,000 cycles late, so the next stripe
+                    starts while the band still waits for a marker beat. The
+                    run fails if that beat returns before ``STATUS.BUSY`` is
+                    read as 1.
 ``apb_reset``       ``presetn`` in mid-access and between accesses during a       R2
                     stripe, an access in the first cycle after each, core
                     resets after an odd and an even number of accesses with a
-                    read in the first cycle after each, then a frame.
+                    read in the first cycle after each, then a frame. Each
+                    reset in mid-access cuts off a read of ``IMG_SIZE`` and
+                    is followed by a read of ``ID`` (one reset of three
+                    ``pclk`` cycles, then one-cycle resets one, two and three
+                    cycles into the read). The first access after an APB
+                    reset must not end within 8 ``pclk`` cycles of
+                    ``presetn`` rising (two to leave reset, four with the
+                    acknowledge low, two through its synchronizer).
 ``short_reset``     ``rst_n`` low for four ``clk`` cycles with an APB write       R2, S2
                     pending (PSLVERR, no effect), and again late in an access.
 ``starvation``      3 frames with gyro samples released in real time, so each     R1, S4

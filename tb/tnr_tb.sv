@@ -19,9 +19,11 @@ module tnr_tb;
   localparam int MAX_STRIPES  = 128;
   localparam int DMA_LATENCY  = 256;
   localparam int QUEUE_DEPTH  = 64;
+  localparam int STALE_DELAY  = 6000;
   localparam int GYRO_NEVER   = 1 << 30;
   localparam int STALL_LIMIT  = 40000;
   localparam int APB_WAIT_MAX = 400;
+  localparam int APB_RECOVERY = 8;
 
   localparam logic [11:0] ID          = 12'h000;
   localparam logic [11:0] CTRL        = 12'h004;
@@ -55,9 +57,11 @@ module tnr_tb;
   end
 
   // APB clock at 5 ns, started off a clk edge so the phase keeps drifting
+  localparam real PCLK_PERIOD = 5.0;
+
   initial begin
     #1.37;
-    forever #2.5 pclk = ~pclk;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -660,6 +664,7 @@ module tnr_tb;
   int dma_words        = 0;
   bit dma_want_marker  = 1'b1;
   bit dma_marker_back  = 1'b0;
+  int dma_marker_cycle = -1;
   int dma_stall        = 0;
 
   function automatic int dma_rows_queued();
@@ -678,6 +683,12 @@ module tnr_tb;
     return count;
   endfunction
 
+  // Later requests wait behind these, because the model answers in order
+  function automatic void dma_delay_queued(input int cycles);
+    for (int i = 0; i < q_size; i++)
+      q_due[(q_head + i) % QUEUE_DEPTH] += cycles;
+  endfunction
+
   function automatic logic [63:0] dma_word(input int slot, input int word);
     logic [63:0] data = '0;
     for (int k = 0; k < 6; k++)
@@ -690,11 +701,12 @@ module tnr_tb;
 
     // Requests
     if (core_reset_settled) begin
-      dma_want_marker = 1'b1;
-      dma_marker_back = 1'b0;
-      dma_frame       = seg_first_frame[reset_target];
-      dma_stripe      = 0;
-      dma_row         = 0;
+      dma_want_marker  = 1'b1;
+      dma_marker_back  = 1'b0;
+      dma_marker_cycle = -1;
+      dma_frame        = seg_first_frame[reset_target];
+      dma_stripe       = 0;
+      dma_row          = 0;
     end else if (core_started && fetch_valid && fetch_ready) begin
       automatic int count = fetch_data[7:0];
       automatic int x     = fetch_data[19:8];
@@ -758,8 +770,10 @@ module tnr_tb;
         $display("ref cycle %0d: %s of a request for row %0d", cycle, ref_tuser ? "marker beat" : "last word",
                  q_row[q_head]);
       dma_words++;
-      if (ref_tuser && !core_reset_window)
-        dma_marker_back = 1'b1;
+      if (ref_tuser && !core_reset_window && !dma_marker_back) begin
+        dma_marker_back  = 1'b1;
+        dma_marker_cycle = cycle;
+      end
       q_word++;
       if (q_word >= (q_count[q_head] == 0 ? 1 : q_count[q_head])) begin
         q_word = 0;
@@ -1025,6 +1039,8 @@ module tnr_tb;
       @(posedge clk);
   endtask
 
+  real apb_reset_end_ns = 0.0;
+
   task automatic apb_reset(input int low_cycles);
     @(posedge pclk);
     #1.1;
@@ -1032,6 +1048,19 @@ module tnr_tb;
     repeat (low_cycles) @(posedge pclk);
     #1.1;
     presetn = 1'b1;
+    apb_reset_end_ns = $realtime;
+  endtask
+
+  // Called as the first access after an APB reset ends. Its answer takes two
+  // pclk edges to leave reset, four with the acknowledge low and two through
+  // the acknowledge synchronizer. A quicker answer was taken from the
+  // acknowledge of an access before the reset.
+  task automatic check_apb_recovery();
+    real cycles = ($realtime - apb_reset_end_ns) / PCLK_PERIOD;
+    $display("apb reset: first access answered %0.1f pclk cycles after presetn rose", cycles);
+    if (cycles < APB_RECOVERY)
+      fail($sformatf("apb: first access after the APB reset answered %0.1f pclk cycles after presetn rose, before the recovery of %0d",
+                     cycles, APB_RECOVERY));
   endtask
 
   // ===========================================================================
@@ -1341,7 +1370,8 @@ module tnr_tb;
   // Core reset with rows outstanding and a pixel held, then a second reset
   // while the first marker is still in the DMA
   task automatic run_core_reset();
-    int held_pixel;
+    int          held_pixel;
+    logic [31:0] status;
 
     start_segment(0);
     while (src_accepted < stripe_pixels / 2 + 37 || dma_rows_queued() < 2)
@@ -1354,6 +1384,11 @@ module tnr_tb;
     src_jump     = 1'b1;
     $display("reset 1 at cycle %0d: pixel %0d held, %0d rows and %0d words outstanding in the DMA",
              cycle, held_pixel, dma_rows_queued(), dma_words);
+
+    // The stale rows and both markers are held until the next stripe has
+    // started. Early row requests and stored stale words only show once
+    // the band is active while it still waits for a marker beat.
+    dma_delay_queued(STALE_DELAY);
     core_reset(20, 1);
     if (!pix_in_tvalid)
       fail("pixel source did not hold its pixel through the reset");
@@ -1375,12 +1410,50 @@ module tnr_tb;
     reg_expect_after_reset(CTRL, 32'd0);
 
     start_segment(1, 1'b0);
+
+    // The frame must start while the marker beat is still held in the DMA
+    do
+      reg_read(STATUS, status);
+    while (!status[0] && dma_marker_cycle < 0);
+    $display("STATUS.BUSY read as %b at cycle %0d, marker beat back at cycle %0d", status[0], cycle,
+             dma_marker_cycle);
+    if (dma_marker_cycle >= 0)
+      fail($sformatf("marker beat back at cycle %0d, before STATUS.BUSY was read as 1", dma_marker_cycle));
+
     wait_segment(1);
     if (src_pos < src_jump_pos && src_jump)
       fail("source never reached the new frame");
 
     end_checks();
     stripe_report(1'b0);
+  endtask
+
+  // APB reset raised during a read of IMG_SIZE, then a read of ID at once.
+  // The two values differ, so a stale acknowledge shows whenever the core
+  // has not yet answered the new read. Only a one-cycle reset ends while the
+  // acknowledge of the cut-off read can still be seen.
+  task automatic apb_cut_off(input int lead, input int width);
+    logic [31:0] rdata;
+    bit          error, done;
+
+    apb_lock();
+    fork
+      apb_cycle(1'b0, IMG_SIZE, 32'd0, 4'h0, rdata, error, done);
+      begin
+        wait_pclk(lead);
+        apb_reset(width);
+      end
+    join
+    $display("apb reset of %0d cycles, %0d cycles into a read: %s", width, lead,
+             choose(done, "the read ended first", "the read was cut off"));
+    if (done && (error || rdata !== (case_word[1] << 16 | case_word[0])))
+      fail($sformatf("apb: read of %h before the APB reset gave %h with PSLVERR %b", IMG_SIZE, rdata, error));
+    wait_pclk(1);
+    apb_cycle(1'b0, ID, 32'd0, 4'h0, rdata, error, done);
+    check_apb_recovery();
+    if (!done || error || rdata !== ID_VALUE)
+      fail($sformatf("apb: first access after the APB reset gave %h with PSLVERR %b", rdata, error));
+    apb_unlock();
   endtask
 
   // APB reset alone in mid-access and between accesses while a stripe runs,
@@ -1393,21 +1466,9 @@ module tnr_tb;
     while (src_accepted < stripe_pixels / 3)
       @(posedge clk);
 
-    apb_lock();
-    fork
-      apb_cycle(1'b0, ID, 32'd0, 4'h0, rdata, error, done);
-      begin
-        wait_pclk(3);
-        apb_reset(3);
-      end
-    join
-    if (done)
-      $display("apb reset: the access ended before the reset caught it");
-    wait_pclk(1);
-    apb_cycle(1'b0, ID, 32'd0, 4'h0, rdata, error, done);
-    if (!done || error || rdata !== ID_VALUE)
-      fail($sformatf("apb: first access after the APB reset gave %h with PSLVERR %b", rdata, error));
-    apb_unlock();
+    apb_cut_off(3, 3);
+    for (int lead = 1; lead <= 3; lead++)
+      apb_cut_off(lead, 1);
     reg_expect(CTRL, 32'd1);
     reg_expect(IMG_SIZE, case_word[1] << 16 | case_word[0]);
 
@@ -1417,6 +1478,7 @@ module tnr_tb;
     apb_reset(2);
     wait_pclk(1);
     apb_cycle(1'b0, CTRL, 32'd0, 4'h0, rdata, error, done);
+    check_apb_recovery();
     if (!done || error || rdata !== 32'd1)
       fail($sformatf("apb: first access after the APB reset gave %h with PSLVERR %b", rdata, error));
     apb_unlock();
