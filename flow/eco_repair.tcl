@@ -115,10 +115,9 @@ report_worst_slack -max
 # Wires of the touched nets
 # --------------------------------------------------------------------------
 # A net is touched when its pins changed or one of its cells changed
-# master, place or orientation. New nets have no wires yet. The database
-# already drops the wires of the nets that the incremental global route
-# takes up again (all 89 touched nets in run clean-2), so the removal here
-# only guards against a net that it leaves out.
+# master, place or orientation. New nets have no wires yet, and the
+# incremental global route drops the wires of the nets that it takes up
+# again. The counts go into the stage report.
 proc touch_nets {inst} {
     upvar touched touched
     foreach iterm [$inst getITerms] {
@@ -183,11 +182,13 @@ foreach net [$block getNets] {
         dict set touched $name 1
     }
 }
+# The wires of the touched nets are kept, because the next mode's session
+# extracts this database: with the wires of the neighbours' nets removed,
+# the shift session of run clean-3 took the pclk tree 18 ps early and left
+# 11 hold misses at FF. The change is routed whole afterwards anyway.
 set unwired 0
 foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {[[$block findNet $name] getWire] eq "NULL"} {
         incr unwired
     }
 }
@@ -198,9 +199,9 @@ puts $summary [format "%-32s %8d" "cells added" $added]
 puts $summary [format "%-32s %8d" "cells changed" [llength $changed]]
 puts $summary [format "%-32s %8d" "nets of changed cells" $changed_nets]
 puts $summary [format "%-32s %8d" "nets touched with neighbours" [dict size $touched]]
-puts $summary [format "%-32s %8d" "wires removed" $unwired]
+puts $summary [format "%-32s %8d" "touched nets without wires" $unwired]
 close $summary
-puts "ECO $mode: $added cells added, [dict size $touched] nets touched, $unwired wires removed"
+puts "ECO $mode: $added cells added, [dict size $touched] nets touched, $unwired without wires"
 
 report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -digits 1 \
     > $report_dir/eco_${mode}_paths.txt

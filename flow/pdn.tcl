@@ -110,7 +110,10 @@ foreach net_name {VDD VSS} {
         }
     }
 
-    # Macro supply pins get the same copies
+    # Macro supply pins get the same copies. A stack's M8 pad at the end of
+    # a pin stands 18 nm past it, which left edges shorter than the deck's
+    # 40 nm on M8 (run clean-3, M8.L.1), so the copies run past the pin.
+    set pin_copy_overhang [expr {round(0.1 * $dbu)}]
     foreach iterm [$net getITerms] {
         if {![[[$iterm getInst] getMaster] isBlock]} {
             continue
@@ -118,7 +121,8 @@ foreach net_name {VDD VSS} {
         foreach geometry [$iterm getGeometries] {
             lassign $geometry layer rect
             if {[$layer getName] eq $macro_pin_layer} {
-                lappend rails [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                lappend rails [list [expr {[$rect xMin] - $pin_copy_overhang}] [$rect yMin] \
+                                   [expr {[$rect xMax] + $pin_copy_overhang}] [$rect yMax]]
             }
         }
     }
