@@ -804,7 +804,9 @@ halos block that gap as well. Core width and height are rounded up to whole
 sites and rows, which leaves the free area 3 um2 over the target.
 
 The 3,867 taps (about 113 um2) are left out of the figure, so the cells
-with taps fill about 0.7 points more. The 15% reserve of the first outline
+with taps fill about 0.7 points more. The routed block of run clean-3 has
+8,658.7 um2 of cells, which fill 53.6% of the free area (54.3% with
+taps). The 15% reserve of the first outline
 was an estimate made before any block was routed, and it left run clean-1
 at 51.0%. The flow settings carry the frozen scan cell area and the growth,
 so later netlists keep the outline. The floorplan check holds the placed
@@ -933,6 +935,9 @@ This grid                           2.20% (15.4 mV)    1.89% (13.2 mV)
 The worst points lie between the pair banks and east of them, which are fed
 through the straps over the pair macros. With both lattices moved 25 um
 east (6 VDD and 12 VSS points), the drop was 1.88% on VDD and 2.74% on VSS.
+On the routed block of run clean-3 at the steady full-height window (27.7
+mW), sign-off gave 2.53% (17.7 mV) on VDD and 1.96% (13.7 mV) on VSS, an
+estimate on the specified SRAM power.
 
 12. Clock tree and routing
 ==========================

@@ -24,3 +24,11 @@ clean-2,af4f42f,eco_func,0.0,0.0,0.0,,,8645.9,54318
 clean-2,af4f42f,eco_shift,0.0,0.0,0.0,,,8646.1,54321
 clean-2,af4f42f,eco_route,0.0,0.0,0.0,,0,8646.1,54321
 clean-2,af4f42f,final,0.0,0.0,-2.4,,,8646.1,54321
+clean-3,f996773,place,0.0,0.0,0.0,,,8074.8,49928
+clean-3,f996773,cts,0.0,0.0,0.0,,,8624.3,53535
+clean-3,f996773,global_route,0.0,0.0,0.0,0,,8646.9,53822
+clean-3,f996773,route,0.0,0.0,0.0,,0,8646.9,53822
+clean-3,f996773,eco_func,0.0,0.0,0.0,,,8651.5,53835
+clean-3,f996773,eco_shift,0.0,0.0,0.0,,,8658.7,53933
+clean-3,f996773,eco_route,0.0,0.0,0.0,,0,8658.7,53933
+clean-3,f996773,final,0.0,0.0,0.0,,,8658.7,53933

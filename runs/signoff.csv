@@ -1,15 +1,17 @@
 name,figure,value
+tnr,bench_steady_from_ns,19075
+tnr,bench_steady_to_ns,255762
 tnr,bench_stripe_fill_cycles,1747
-tnr,cell_area_um2,8644.48
-tnr,core_area_um2,24536.4
-tnr,die_area_um2,25938
-tnr,excepted_endpoints,1434
+tnr,cell_area_um2,8658.65
+tnr,core_area_um2,23714.6
+tnr,die_area_um2,25092.9
+tnr,excepted_endpoints,1438
 tnr,exceptions,18
-tnr,hold_slack_ns,-0.01449
+tnr,hold_slack_ns,-0.005709
 tnr,max_delays_ns,15.909
 tnr,period_ns,0.909
-tnr,power_mw,23.2802
-tnr,setup_slack_ns,0.027247
-tnr,synth_cells,51691
-tnr,timed_endpoints,48022
-tnr,wire_length_um,308534
+tnr,power_mw,27.6927
+tnr,setup_slack_ns,0.019352
+tnr,synth_cells,52185
+tnr,timed_endpoints,48238
+tnr,wire_length_um,312678

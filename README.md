@@ -7,65 +7,74 @@ frame has been warped by the gyro orientation, a lens and stabilization mesh
 and a residual block search. It is hardened flat on ASAP7 at 1.10 GHz as the
 level `tnr`, with about 50,000 standard cells and ten SRAM macros.
 
-![Routed layout of tnr, run clean-1](runs/tnr_route.png)
+![Routed layout of tnr, run clean-3](runs/tnr_route.png)
 
 ## Status
 
-The block is **not signed off**. The figures below come from three runs,
-each named in the table. Run clean-1 (commit 50a8d69) is the last complete
-`make signoff` from a clean checkout, and its sign-off ended SIGNOFF OPEN
-with rtl, slack and electrical open (`runs/clean_rebuild.rst`). Run
-function-2 (commit e465d38) is the function group on today's RTL and bench
-(`runs/function.rst`). Run clean-3 is `make signoff` from a clean checkout
-of commit f996773, which carries every change below; it is still running,
-and the table gives its figures only up to the stages that it has reached.
+The block is **not signed off**. `make signoff` from a clean checkout of
+commit f996773 (run clean-3) rebuilt every stage from the RTL to GDS with
+the change stage on, routed clean twice and ran the sign-off command and
+the own checks, 4 hours 8 minutes in all (`runs/closure.rst`). Its verdict
+is **SIGNOFF FAIL**: 27 groups pass, and two fail, slack and drc, which its
+pending list did not hold. The own checks pass on its final database. The
+figures below are those of run clean-3 (`runs/signoff.csv`) unless the
+table names another run.
 
+Open in `signoff/pending`:
+
+- slack: hold misses by 5.7 ps at 11 endpoints in shift at FF, all reads
+  of the core's response word into `apb_prdata`. The change stage saw them
+  met, because its shift session extracted a database from which the func
+  session had removed the wires of 89 clock nets, three of the `pclk` tree
+  among them.
+- drc: 18 markers of rule M8.L.1 (M8 edges under 40 nm) where a via
+  stack's M8 pad stood 18 nm past the M8 copy of an SRAM supply pin.
+- The spread of the register arrivals about their mean, 34.4 ps at the
+  tree stage against 30 ps.
+
+The first two have fixes in commit d384b2c, which no run has carried yet.
 Since run clean-1 the RTL holds each stored value once and synthesis keeps
-every register, so that the netlist compares register by register with the
-RTL (the rtl group passed on the synthesized netlist). The outline is sized
-so that the routed cells fill 54% of the free area, from the growth that
-run clean-1 measured: die 194.022 x 129.330 um, 25,093 um2. The power grid
-has M8 copies of every rail and 0.8 um M9 straps, because the chip feeds
-each net only at points 50 um apart, which sign-off now uses. scan_en and
-test_mode get buffer trees at placement, the clock cells are SLVT, and the
-change stage on the routed database repairs slew and hold in both modes on
-the block's own extraction and is on by default. The bench runs the
-product's frame size (2,160 rows, 30 stripes). The reviews of the first
-full pass and of the new outline and grid are in the design review.
+every register, so the RTL comparison passes. The outline is sized so that
+the routed cells fill 54% of the free area (53.6% measured). The power grid
+has M8 copies of every rail and 0.8 um M9 straps, so the drop stays under
+3% with the chip feeding each net at points 50 um apart. scan_en and
+test_mode get buffer trees at placement, which closed slew. The clock cells
+are SLVT, and the change stage repairs both modes on the block's own
+extraction. The reviews of the first full pass and of the new outline and
+grid are in the design review. The block is one level with no hardened
+partition, so flat timing across a hierarchy does not apply.
 
-Open in `signoff/pending`: the spread of the register arrivals about their
-mean (34.4 ps at the tree stage of run clean-3 against 30 ps). Every sign-off
-group stays to be judged on run clean-3. The block is one level with no
-hardened partition, so flat timing across a hierarchy does not apply.
-
-The RTL is frozen at commit e465d38. Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit e465d38; the testbench has changed since, the
+RTL has not. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, 27 ps uncertainty | +27.2 ps worst slack | clean-1 | to be judged on clean-3 |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | func FF -3.0 ps at 1 endpoint, shift FF -14.5 ps at 20 | clean-1 | open |
-| APB clock | 5.0 ns, 150 ps uncertainty | met in both modes | clean-1 | to be judged on clean-3 |
-| Port budgets | 360 / 500 / 450 / 2,250 ps | met | clean-1 | to be judged on clean-3 |
-| Clock tree, insertion | 360 ps, derived from the tree (specification 12.1) | latest register 359.4 ps, mean 328.8 ps, at the tree stage | clean-3 | met at the tree stage |
+| Core clock, setup at SS with 5% OCV | 909 ps, 27 ps uncertainty | +19.4 ps worst slack (func SS) | clean-3 | met |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | func FF +4.3 ps, shift TT +9.1 ps; shift FF -5.7 ps at 11 endpoints | clean-3 | open |
+| APB clock | 5.0 ns, 150 ps uncertainty | met in both modes | clean-3 | met |
+| Port budgets and port skew | 360 / 500 / 450 / 2,250 ps | met; port register skew 18.3 ps at SS (at most 45.5) | clean-3 | met |
+| Clock tree, insertion | 360 ps, derived from the tree (specification 12.1) | latest register 359.4 ps, mean 328.8 ps at the tree stage; 294 ps mean at sign-off | clean-3 | met |
 | Clock tree, spread | registers within 30 ps of the mean | 34.4 ps at the tree stage | clean-3 | open |
-| Full scan | 12 chains within one flop | 12 chains of 963 flops at placement | clean-3 | met at placement |
-| Standard cells | about 50,000 (ceiling 100,000) | 52,185 synthesized, 53,822 after global route | clean-3 | met |
-| Die area | at most 25,300 um2 | 25,093 um2 | clean-3 | met |
-| Utilization | 54% of the free area within one point, routed | 53.6% after global route | clean-3 | to be judged on the final database |
-| Throughput | at most 6,000 fill cycles a stripe | 1,747 on a 2,160-row stripe after `CTRL.ENABLE`, 1,702 mid-frame | function-2 | met |
+| Full scan | 12 chains within one flop | 12 chains of 963 flops, shift simulation passes on the final netlist | clean-3 | met |
+| Standard cells | about 50,000 (ceiling 100,000) | 52,185 synthesized, 53,933 routed | clean-3 | met |
+| Die area | at most 25,300 um2 | 25,093 um2 (194.022 x 129.330 um) | clean-3 | met |
+| Utilization | 54% of the free area within one point, routed | 53.6% (54.3% with taps) | clean-3 | met |
+| Throughput | at most 6,000 fill cycles a stripe | 1,747 on a 2,160-row stripe after `CTRL.ENABLE`, 1,702 mid-frame | clean-3, function-2 | met |
 | Latency coordinate to pixel | at most 8 cycles | 7 on every pixel, by a bench assertion | function-2 | met |
-| Power | none | 23.3 mW at TT on the earlier, shorter window (estimate: fakeram power) | clean-1 | not measured on the full-height window |
-| Static IR drop | at most 3% a rail, fed at points 50 um apart | 2.20% VDD, 1.89% VSS with this grid on run clean-1's routed block (estimate: fakeram power) | clean-1 | to be judged on clean-3 |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 6.5%, RVT 64.1%, 204.3 uW leakage at TT | clean-1 | to be judged on clean-3 |
-| Bench | every run passes | 11 of 11 on the RTL | function-2 | met |
-| Gate-level bench | every run passes | 20 of 20 with the earlier ten runs | clean-1 | not run with `wide` and the full-height `workload` |
-| Coverage | 90% of lines and branches | 98.9% and 98.4% | function-2 | met |
-| Mutants | 85% overall, 70% in control | 96.7% and 95%; survivors: the search's active flag, the APB request hold outside idle | function-2 | met |
-| RTL comparison | final netlist to RTL | 7 of 7 items pass on the synthesized netlist | synthesis of e465d38 | to be judged on clean-3 |
-| Routing | no violation | 0 router violations | clean-1 | to be judged on clean-3 |
-| Slew, capacitance | Liberty and SDC limits | 15 pins over the slew limit at SS, 85 at FF | clean-1 | open |
-| DRC, LVS, grid | clean | DRC 0, LVS and grid pass | clean-1 | to be judged on clean-3 |
+| Power | none | 27.7 mW at TT over a steady full-height window (estimate: fakeram power) | clean-3 | recorded |
+| Static IR drop | at most 3% a rail, fed at points 50 um apart | VDD 2.53% (17.7 mV), VSS 1.96% (estimate: fakeram power) | clean-3 | met |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 9.9%, RVT 63.7%; 441.3 uW leakage at TT, 82% of it in SLVT | clean-3 | met |
+| Bench | every run passes | 11 of 11 on the RTL | clean-3 | met |
+| Gate-level bench | every run passes | every run on the synthesized and final netlists (22 of 22 items) | clean-3 | met |
+| Coverage | 90% of lines and branches | 98.9% and 98.4% | clean-3 | met |
+| Mutants | 85% overall, 70% in control | 96.7% and 95%; survivors: the search's active flag, the APB request hold outside idle | clean-3 | met |
+| Equivalence | final netlist to synthesis | proved | clean-3 | met |
+| RTL comparison | final netlist to RTL | 7 of 7 items pass | clean-3 | met |
+| Routing | no violation | 0 router violations, 312.7 mm of wire | clean-3 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over at SS, TT and FF in both modes (worst 0.31 ns at FF); every port buffered | clean-3 | met |
+| DRC, LVS, grid | clean | 18 M8.L.1 markers; LVS and grid pass | clean-3 | open |
+| Planted faults | every fault caught | 8 of 11 caught; the 3 on the final database did not run there | commit de3ff11 | open |
 
 Figures that rest on the fakeram abstracts (typical-only timing and no
 layout) are estimates: the SRAM paths in every timing figure, the power and
