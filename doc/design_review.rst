@@ -175,6 +175,19 @@ F13    low       The clock gate wrapper was instantiated     The file is removed
                                                              them.
 =====  ========  ==========================================  ==========================================  ==============================
 
+Run clean-3 (commit f996773) carried the fixes of F1 to F13. In its
+sign-off F1, F2, F3, F5 and F7 to F12 are closed: the routed cells fill
+53.6% of the free area, the drop is 2.53% on VDD and 1.96% on VSS at the
+feed points, no pin is over the slew limit, the RTL comparison passes and
+every bench run passes on the RTL and the netlists. F4 is closed in func
+and at TT, but 11 endpoints in shift at FF miss hold by up to 5.7 ps,
+because the change stage's shift session extracted a database without the
+wires of 89 clock nets. F6 is met at the tree stage against the derived
+target (359.4 ps), while the spread about the mean (34.4 ps) misses its 30
+ps. The run also showed 18 M8 edges under 40 nm at the SRAM pin copies of
+the new grid. The fixes of both are in the flow and have not been run
+(``runs/closure.rst``).
+
 5. Review of the outline and power grid
 =======================================
 
