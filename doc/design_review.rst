@@ -26,10 +26,10 @@ The findings of the first review are listed in the following table.
 ID     Severity  Failing case                                Fix                                         Covered by
 =====  ========  ==========================================  ==========================================  ==============================
 R1     high      A 128-entry table holding two whole frames  Ring that keeps samples from the reference  ``test=starvation`` (three
-                 is overwritten by the next frame's samples  frame's guard sample on, frees entries only  frames, real-time gyro, every
-                 while the current frame is still being      at the end of a frame's last stripe, and     row bit-exact, ready-low time
-                 processed, so later stripes use wrong       holds ``gyro_ready`` low while full. At      printed)
-                 orientations.                               most 63 samples a frame.
+                 is overwritten by the next frame's samples  frame's guard sample on, frees entries       frames, real-time gyro, every
+                 while the current frame is still being      only at the end of a frame's last stripe,    row bit-exact, ready-low time
+                 processed, so later stripes use wrong       and holds ``gyro_ready`` low while full.     printed)
+                 orientations.                               At most 63 samples a frame.
 R2     high      Toggle handshakes reset on one side only    Four-phase handshake, idle with both lines   ``test=apb_reset`` (recovery
                  repeat or invent an APB access after a      low, each reset clears only its own line,    time of the first access
                  reset of one side.                          core waits for the request low after its     after every APB reset, cut-off
@@ -43,8 +43,8 @@ R3     high      After a core reset the DMA still returns    Marker request afte
 R4     high      The outline was sized at 0.12 um2 a cell,   0.15 um2 a cell for the estimate, outline    Area report of the first scan
                  ignoring about 8,000 scan flops, so         fixed at RTL freeze from the scan netlist    netlist, floorplan check
                  utilization would reach 63 to 78%.          area plus 15%.                               after placement
-R5     medium    The band read kept using SRAM output for    A capture register per bank, loaded only in  ``test=workload`` on RTL and
-                 several pixels while other cycles wrote     the cycle after that bank is read, word      netlists
+R5     medium    The band read kept using SRAM output for    A capture register per bank, loaded only     ``test=workload`` on RTL and
+                 several pixels while other cycles wrote     in the cycle after that bank is read, word   netlists
                  the bank, but the macro output is then      select in C4.
                  undefined.
 R6     medium    A mesh write delayed past a stripe start    Loaded bit per half, swap waits for it,      ``test=errors``
@@ -59,12 +59,11 @@ R8     medium    Divide by 6, clamp, select, compare and     Compare and arbitra
 R9     medium    The IR check would add the specified macro  Sign-off reads run-time Liberty copies of    Sign-off power and drop
                  power to the fakeram Liberty's own power,   the fakerams without power groups.           figures
                  counting it twice.
-R10    medium    The size ceiling of the limits allows 1.5   No change. The ceiling allows for synthesis  Cell count of every
-                 times 100,000 cells.                        settings, and the planned 50,000 is held by  synthesis, ``runs/``
-                                                             the sizing parameter.
-R11    low       A search lag of exactly two rows reads a    Lag of ``SEARCH_RADIUS_Y`` rows plus 16      ``test=residual`` at radii 1,
-                 warped word before it is written.           cycles.                                     2 and 3 (``run_bench.sh
-                                                                                                         --radius``)
+R10    medium    The size ceiling of the limits allows 1.5   No change. The ceiling allows for            Cell count of every
+                 times 100,000 cells.                        synthesis settings, and the planned 50,000   synthesis, ``runs/``
+                                                             is held by the sizing parameter.
+R11    low       A search lag of exactly two rows reads a    Lag of ``SEARCH_RADIUS_Y`` rows plus 16     ``test=residual``, also at
+                 warped word before it is written.           cycles.                                     radii 2 x 2 and 3 x 3
 =====  ========  ==========================================  ==========================================  ==============================
 
 3. Second review
@@ -90,11 +89,12 @@ S4     medium    Gyro samples arriving late give rows of     The first stripe of
                  the same frame different orientations in    when the table covers the frame's last row
                  different stripes.                          or is full.
 S5     medium    The plan left open what the input does      After a core reset the input discards        ``test=core_reset``
-                 after a core reset while the source holds   pixels up to the next frame start, which is
-                 a mid-stripe pixel.                         held as the first pixel of a new frame.
-S6     medium    No rule said when per-frame settings take   ``FRAME_TIME``, ``LINE_TIME`` and ``SHIFT``  ``test=staging``
-                 effect, so a write for the next frame       are staged and take effect together at the
-                 changed the end of the current one.         next frame's first stripe start.
+                 after a core reset while the source holds   pixels up to the next frame start, which
+                 a mid-stripe pixel.                         is held as the first pixel of a new frame.
+S6     medium    No rule said when per-frame settings take   ``FRAME_TIME``, ``LINE_TIME`` and            ``test=staging``
+                 effect, so a write for the next frame       ``SHIFT`` are staged and take effect
+                 changed the end of the current one.         together at the next frame's first stripe
+                                                             start.
 =====  ========  ==========================================  ==========================================  ==============================
 
 4. Review of the first full pass
