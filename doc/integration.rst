@@ -186,3 +186,15 @@ their straps. For the static drop
 analysis the SRAMs are counted at 0.9 mW for each 256 x 64 and 0.6 mW for
 each 128 x 64 at full load. The drop limit of 3% applies to this block's own
 grid and has to be shared with the chip's grid, since their drops add.
+
+7. Open items
+=============
+
+The block is not signed off. The last full run (run clean-3) missed hold by
+up to 5.7 ps at 11 endpoints in shift at FF, all reads of the core's
+response word into ``apb_prdata``, and left 18 M8 edges under the deck's
+40 nm at the SRAM pin copies of the grid. Both have fixes in the flow that
+no run has carried yet. The views listed in section 2 are therefore not
+final, and the register arrivals spread 34.4 ps about their mean at the
+tree stage, against the 30 ps of the clock plan. Figures that rest on the
+fakeram abstracts (the SRAM paths, the power and the drop) are estimates.
