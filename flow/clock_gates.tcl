@@ -173,74 +173,163 @@ proc clock_gate_taps {port_name skip} {
 # wire_delay ps a um of the Manhattan distance, taken from the tree of the
 # gates only. Returns a dict by gate of the prediction, the tap arrival and
 # the distance.
+#
+# Many feeds on one upper net of the tree made the whole tree below it
+# later, so each net takes gate_feed_per_net feeds at most. Taken in name
+# order, with 8 a net, that cap left the gates chosen last with the poor taps only: in
+# run clean-3 the fitted model predicted every gate input within 3 ps, yet
+# five gates of 22 registers each arrived 27 to 30 ps late, and one of 135
+# registers 28 ps early, because the nets with their good taps were full.
+# A gate whose best tap lies on a full net therefore takes the place of the
+# gate on that net that loses least by moving to its own best tap on a net
+# with room, when the move gains more than it loses. With that exchange and
+# 12 feeds a net, the largest gate error on the placement of run clean-3
+# fell from 30.3 to 14.5 ps, and the register arrivals about their mean
+# from 34.4 to 17.3 ps.
+proc clock_gate_feed_choice {port_name figures gate_x gate_y taps feeds limit exclude \
+        feed_delay wire_delay max_distance units} {
+    lassign $figures input mean count
+    # Wanted arrival at the gate's clock pin
+    set target [expr {$::free_mean - ($mean - $input)}]
+    set best ""
+    set best_cost inf
+    foreach tap $taps {
+        lassign $tap net arrival x y
+        set net_name [$net getName]
+        if {$net_name eq $exclude} continue
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units)}]
+        if {$distance > $max_distance} continue
+        if {[dict exists $feeds $net_name] && [dict get $feeds $net_name] >= $limit} continue
+        set predicted [expr {$arrival + $feed_delay + $wire_delay * $distance}]
+        # One ps of error weighs as much as 5 um of wire.
+        set cost [expr {abs($predicted - $target) + 0.2 * $distance}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net $x $y $predicted $arrival $distance $cost]
+        }
+    }
+    return $best
+}
+
+proc clock_gate_feed_connect {block master name net x y} {
+    set inst [$block findInst $name]
+    set suffix [string map {. _ / _} $name]
+    set buffer [$block findInst clock_gate_feed_$suffix]
+    if {$buffer eq "NULL"} {
+        set pin [$inst findITerm CLK]
+        set buffer [odb::dbInst_create $block $master clock_gate_feed_$suffix]
+        set feed_net [odb::dbNet_create $block clock_gate_feed_net_$suffix]
+        $feed_net setSigType CLOCK
+        [$buffer findITerm Y] connect $feed_net
+        $pin disconnect
+        $pin connect $feed_net
+    } else {
+        [$buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect $net
+    # Beside the tap, so that the tapped net carries only the buffer's
+    # input and the buffer drives the wire to the gate
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 proc feed_clock_gates {port_name skip gates buffer_name feed_delay wire_delay max_distance} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $buffer_name]
     if {$master eq "NULL"} { error "feed_clock_gates: no master $buffer_name" }
     set taps [clock_gate_taps $port_name $skip]
+    set limit $::gate_feed_per_net
 
-    # Feeds already on each net. Many feeds on one upper net of the tree
-    # made the whole tree below it later, so each net takes a few at most.
+    # Feeds already on each net, and the gates that they feed
     set feeds {}
+    set fed {}
     foreach inst [$block getInsts] {
         if {![string match clock_gate_feed_* [$inst getName]]} continue
-        dict incr feeds [[[$inst findITerm A] getNet] getName]
+        set net_name [[[$inst findITerm A] getNet] getName]
+        dict incr feeds $net_name
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[clock_gate_is_gate [$iterm getInst]]} {
+                dict lappend fed $net_name [[$iterm getInst] getName]
+            }
+        }
     }
 
     set predictions {}
+    set ejections 0
     dict for {name figures} $gates {
-        lassign $figures input mean count
         set inst [$block findInst $name]
-        set pin [$inst findITerm CLK]
         lassign [$inst getLocation] gate_x gate_y
-
         set suffix [string map {. _ / _} $name]
         set buffer [$block findInst clock_gate_feed_$suffix]
         if {$buffer ne "NULL"} {
-            dict incr feeds [[[$buffer findITerm A] getNet] getName] -1
+            set old [[[$buffer findITerm A] getNet] getName]
+            dict incr feeds $old -1
+            dict set fed $old [lsearch -all -inline -not -exact [dict get $fed $old] $name]
         }
-        # Wanted arrival at the gate's clock pin
-        set target [expr {$::free_mean - ($mean - $input)}]
-        # Where every net near the gate has its share, the share is lifted.
-        set best ""
-        foreach limit [list $::gate_feed_per_net inf] {
-            set best_cost inf
-            foreach tap $taps {
-                lassign $tap net arrival x y
-                set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($units)}]
-                if {$distance > $max_distance} continue
-                if {[dict exists $feeds [$net getName]] && [dict get $feeds [$net getName]] >= $limit} continue
-                set predicted [expr {$arrival + $feed_delay + $wire_delay * $distance}]
-                # One ps of error weighs as much as 5 um of wire.
-                set cost [expr {abs($predicted - $target) + 0.2 * $distance}]
-                if {$cost < $best_cost} {
-                    set best_cost $cost
-                    set best [list $net $x $y $predicted $arrival $distance]
+        set choice [clock_gate_feed_choice $port_name $figures $gate_x $gate_y $taps $feeds $limit "" \
+            $feed_delay $wire_delay $max_distance $units]
+        set free_best [clock_gate_feed_choice $port_name $figures $gate_x $gate_y $taps $feeds inf "" \
+            $feed_delay $wire_delay $max_distance $units]
+        if {$free_best eq ""} { error "feed_clock_gates: no tap within $max_distance um of $name" }
+        if {$choice eq ""} { set choice $free_best }
+
+        # The best tap is on a full net: the gate on it that loses least by
+        # moving to a net with room moves, if the gate here gains more.
+        set full [[lindex $free_best 0] getName]
+        set gain [expr {[lindex $choice end] - [lindex $free_best end]}]
+        if {$gain > 0.0 && [dict exists $fed $full]} {
+            set moved ""
+            set least inf
+            foreach other [dict get $fed $full] {
+                if {![dict exists $gates $other]} continue
+                lassign [[$block findInst $other] getLocation] other_x other_y
+                if {[dict exists $predictions $other]} {
+                    set current [lindex [dict get $predictions $other] 3]
+                } else {
+                    # Not yet fed again in this round: the cost of its tap
+                    set feed [$block findInst clock_gate_feed_[string map {. _ / _} $other]]
+                    lassign [$feed getLocation] feed_x feed_y
+                    set current ""
+                    foreach tap $taps {
+                        lassign $tap net arrival x y
+                        if {[$net getName] ne $full || $x != $feed_x || $y != $feed_y} continue
+                        set current [lindex [clock_gate_feed_choice $port_name [dict get $gates $other] \
+                            $other_x $other_y [list $tap] {} inf "" $feed_delay $wire_delay inf $units] end]
+                        break
+                    }
+                    if {$current eq ""} continue
+                }
+                set alternative [clock_gate_feed_choice $port_name [dict get $gates $other] $other_x $other_y \
+                    $taps $feeds $limit $full $feed_delay $wire_delay $max_distance $units]
+                if {$alternative eq ""} continue
+                set loss [expr {[lindex $alternative end] - $current}]
+                if {$loss < $least} {
+                    set least $loss
+                    set moved [list $other $alternative]
                 }
             }
-            if {$best ne ""} break
+            if {$moved ne "" && $least < $gain} {
+                lassign $moved other alternative
+                lassign $alternative net x y predicted arrival distance cost
+                clock_gate_feed_connect $block $master $other $net $x $y
+                dict incr feeds $full -1
+                dict set fed $full [lsearch -all -inline -not -exact [dict get $fed $full] $other]
+                dict incr feeds [$net getName]
+                dict lappend fed [$net getName] $other
+                dict set predictions $other [list $predicted $arrival $distance $cost]
+                set choice $free_best
+                incr ejections
+            }
         }
-        if {$best eq ""} { error "feed_clock_gates: no tap within $max_distance um of $name" }
-        lassign $best net x y predicted arrival distance
+
+        lassign $choice net x y predicted arrival distance cost
+        clock_gate_feed_connect $block $master $name $net $x $y
         dict incr feeds [$net getName]
-        if {$buffer eq "NULL"} {
-            set buffer [odb::dbInst_create $block $master clock_gate_feed_$suffix]
-            set feed_net [odb::dbNet_create $block clock_gate_feed_net_$suffix]
-            $feed_net setSigType CLOCK
-            [$buffer findITerm Y] connect $feed_net
-            $pin disconnect
-            $pin connect $feed_net
-        } else {
-            [$buffer findITerm A] disconnect
-        }
-        [$buffer findITerm A] connect $net
-        # Beside the tap, so that the tapped net carries only the buffer's
-        # input and the buffer drives the wire to the gate
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        dict set predictions $name [list $predicted $arrival $distance]
+        dict lappend fed [$net getName] $name
+        dict set predictions $name [list $predicted $arrival $distance $cost]
     }
+    puts "Clock gate feeds moved to make room: $ejections"
     return $predictions
 }
 

@@ -33,7 +33,11 @@ set gate_feed_delay_ps    22.0
 set gate_feed_wire_ps     0.45
 set gate_feed_distance    60.0
 set gate_feed_rounds      4
-set gate_feed_per_net     8
+# Feeds a tap net may carry. At 8, the nets near a cluster of 22-register
+# gates filled up and five of them arrived 27 to 30 ps late (run clean-3).
+# At 12 the mean of the free-clock registers did not move (326.0 ps on the
+# placement of run clean-3), so the extra feeds do not delay the tree.
+set gate_feed_per_net     12
 
 # SRAM clocks lead the register mean by enough to cover most of their
 # input hold. The feed delay includes the wire to the clock pin.
