@@ -226,13 +226,15 @@ The block ``(bx, by)`` holds columns ``8 bx`` to ``8 bx + 7`` and rows
 ``8 by`` to ``8 by + 7``. For each candidate ``(dx, dy)`` with
 ``|dx| <= SEARCH_RADIUS_X`` and ``|dy| <= SEARCH_RADIUS_Y``,
 
+::
+
     SAD(dx, dy) = sum over the block of |C(x, y) - Wc(x + dx, y + dy)|
 
 The block vector is the candidate with the lowest SAD. Ties go to the lower
 ``|dx| + |dy|``, and then to the first candidate in raster order (``dy``
 outer, ``dx`` inner, both from the most negative).
 
-Each pixel is blended with the warped pixel moved by its block's vector:
+Each pixel is blended with the warped pixel moved by its block's vector::
 
     R = Wc(x + dx, y + dy)
 
@@ -1009,7 +1011,16 @@ registers. Taps on the register tree are not used, because feeds hung on its
 few upper nets made every register later. The feed delay is modelled as a
 fixed buffer delay plus a delay a um of distance to the gate, fitted again to
 the measured gate inputs after each of four rounds, and buffers of the
-gates' tree left idle are removed.
+gates' tree left idle are removed. Each net of the gates' tree carries at
+most 12 feeds. A gate whose best tap lies on a full net takes the place of
+the gate on that net that loses least by moving to its own best tap on a
+net with room, when the first gains more than the second loses. With 8
+feeds a net and the gates taken in name order, the model predicted every
+gate input within 3 ps, but the gates taken last found the nets with their
+good taps full, and the register arrivals spread 34.4 ps about their mean
+(run clean-3). With the exchange and 12 feeds a net, the same placement
+gave 17.3 ps, with the free-clock register mean unchanged (run
+cts-exchange).
 
 12.2 Routing
 ------------

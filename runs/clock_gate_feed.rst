@@ -2,9 +2,9 @@
 .. clock_gate_feed.rst  Clock gates fed from their own tree
 .. ===========================================================================
 
-========================================
+===========================================
 Run route-2: Clock Gates Fed After the Tree
-========================================
+===========================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. cts_probe.rst  Where the register clock spread comes from
 .. ===========================================================================
 
-=========================================================
+============================================================
 Run cts-probe: Register Clock Spread on the Placement full-4
-=========================================================
+============================================================
 
 1. Run
 ======

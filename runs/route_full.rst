@@ -2,9 +2,9 @@
 .. route_full.rst  First routed block and complete sign-off run
 .. ===========================================================================
 
-=============================================
+===============================================
 Run route-2: Routed Block and Complete Sign-Off
-=============================================
+===============================================
 
 1. Run
 ======
