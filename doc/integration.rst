@@ -32,6 +32,25 @@ South   ``gyro_*``, ``apb_*``, clocks, resets, ``test_mode``,        184
         ``scan_*``
 ======  ===========================================================  ======
 
+1.1 Placement of the two instances
+-----------------------------------
+
+The two instances are copies of one master and are placed independently.
+The views describe the block in its own orientation (R0, north up), with the
+keep-out in the south-east corner. A mirrored instance is legal as far as
+the abstract goes, but its keep-out, its pin edges and its supply feed
+lattice (section 6) mirror with it, and the chip must then place the
+thermal sensor and process monitor and the feed points to match. Every edge
+carries pins, so each instance needs routing room on every edge, except
+where a neighbouring stage joins it by abutment on the pixel ports. The
+block's M8 and M9 ring lies inside its outline, in a core margin of
+2.16 um, so no shape of the block crosses the outline. The block's own
+timing was closed with a hold margin of 5 ps on its own extraction
+(specification, section 12.2); the chip times the instances from their
+timing models and should check its own paths into the block at the FF
+corner with the SPEF of the instance, since flat timing with the chip's
+wiring can read hold a few ps worse than the block alone.
+
 2. Views
 ========
 
