@@ -46,8 +46,9 @@ set sram_feed_delay_ps    30.0
 set sram_feed_wire_ps     0.30
 set sram_feed_distance    100.0
 
-# Targets at the slow corner, checked after the tree is built
-set insertion_target_ps   350
+# Targets at the slow corner, reported after the tree is built (clock plan,
+# specification section 12.1)
+set insertion_target_ps   360
 set spread_target_ps      30
 
 # --------------------------------------------------------------------------
