@@ -44,6 +44,15 @@ read_constraints [dict get $eco_sdc_files $mode]
 foreach port $eco_free_ports {
     unset_case_analysis [get_ports $port]
 }
+# The paths between the clocks, timed in shift mode only, are repaired
+# against a larger hold uncertainty that covers the drift of the pclk delay
+# chain when the block is routed again (settings_route.tcl).
+if {$mode eq "shift"} {
+    foreach {from to} [list $clock_port $apb_clock_port $apb_clock_port $clock_port] {
+        set_clock_uncertainty -hold $eco_cross_hold_uncertainty_ps \
+            -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

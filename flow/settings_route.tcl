@@ -100,6 +100,14 @@ set eco_sdc_files {
     shift constraints/tnr_shift.sdc
 }
 set eco_hold_margin_ps    5
+
+# Hold uncertainty between clk and pclk in the shift session of the change,
+# in place of the constraints' 8 ps. Those paths take pclk through its chain
+# of 17 delay buffers, and the block is routed whole again after the change:
+# in run clean-4 the chain came out 12.9 ps later at FF than on the database
+# that the change repaired, and 11 reads of the response word into
+# apb_prdata missed hold by up to 6.4 ps. 15 ps more covers that drift.
+set eco_cross_hold_uncertainty_ps 23
 set eco_free_ports        {scan_en test_mode}
 
 # Slew and capacitance margin of the change, in percent. New and changed
