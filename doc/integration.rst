@@ -209,11 +209,13 @@ grid and has to be shared with the chip's grid, since their drops add.
 7. Open items
 =============
 
-The block is not signed off. The last full run (run clean-3) missed hold by
-up to 5.7 ps at 11 endpoints in shift at FF, all reads of the core's
-response word into ``apb_prdata``, and left 18 M8 edges under the deck's
-40 nm at the SRAM pin copies of the grid. Both have fixes in the flow that
-no run has carried yet. The views listed in section 2 are therefore not
-final, and the register arrivals spread 34.4 ps about their mean at the
-tree stage, against the 30 ps of the clock plan. Figures that rest on the
-fakeram abstracts (the SRAM paths, the power and the drop) are estimates.
+The block is not signed off. The last full run (run clean-4) missed hold
+by up to 6.4 ps at 11 endpoints in shift at FF, all reads of the core's
+response word into ``apb_prdata``, because the route after the change
+stage made the ``pclk`` delay chain 12.9 ps slower. The change stage now
+repairs the paths between the clocks with a larger margin, which no clean
+run has carried yet. The views listed in section 2 are therefore not
+final. The worst slew in that run, 0.3197 ns at FF against 0.32, lies on a
+leaf net of the ``scan_en`` buffer tree, and has not been fixed. Figures
+that rest on the fakeram abstracts (the SRAM paths, the power and the drop)
+are estimates.

@@ -32,3 +32,11 @@ clean-3,f996773,eco_func,0.0,0.0,0.0,,,8651.5,53835
 clean-3,f996773,eco_shift,0.0,0.0,0.0,,,8658.7,53933
 clean-3,f996773,eco_route,0.0,0.0,0.0,,0,8658.7,53933
 clean-3,f996773,final,0.0,0.0,0.0,,,8658.7,53933
+clean-4,7a668cd,place,0.0,0.0,0.0,,,8074.8,49928
+clean-4,7a668cd,cts,0.0,0.0,0.0,,,8619.2,53475
+clean-4,7a668cd,global_route,0.0,0.0,0.0,0,,8638.7,53719
+clean-4,7a668cd,route,0.0,0.0,0.0,,0,8638.7,53719
+clean-4,7a668cd,eco_func,0.0,0.0,0.0,,,8641.2,53727
+clean-4,7a668cd,eco_shift,0.0,0.0,0.0,,,8641.9,53736
+clean-4,7a668cd,eco_route,0.0,0.0,0.0,,0,8641.9,53736
+clean-4,7a668cd,final,0.0,0.0,0.0,,,8641.9,53736
