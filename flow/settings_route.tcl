@@ -111,8 +111,13 @@ set eco_cross_hold_uncertainty_ps 23
 set eco_free_ports        {scan_en test_mode}
 
 # Slew and capacitance margin of the change, in percent. New and changed
-# nets are taken at their pin loads until they are routed.
-set eco_slew_margin_pct   10
+# nets are taken at their pin loads until they are routed. The block is
+# routed whole again after the change: in run clean-4, of the input pins
+# over 200 ps at FF, the slew on the final route was up to 28.5% above the
+# change's own extraction (99% of them within 24.8%), the most on the leaf
+# nets of the scan_en tree, and the worst pin ended at 0.3197 ns against
+# 0.32. A margin of 30% covers that drift.
+set eco_slew_margin_pct   30
 
 # Cells this near a changed cell have their nets routed again too
 set eco_neighbour_x_um    2.0
