@@ -216,6 +216,7 @@ stage made the ``pclk`` delay chain 12.9 ps slower. The change stage now
 repairs the paths between the clocks with a larger margin, which no clean
 run has carried yet. The views listed in section 2 are therefore not
 final. The worst slew in that run, 0.3197 ns at FF against 0.32, lies on a
-leaf net of the ``scan_en`` buffer tree, and has not been fixed. Figures
+leaf net of the ``scan_en`` buffer tree; the change stage now repairs slew
+with a larger margin, which no clean run has carried yet either. Figures
 that rest on the fakeram abstracts (the SRAM paths, the power and the drop)
 are estimates.

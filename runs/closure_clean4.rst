@@ -158,8 +158,11 @@ enable pins (115 fF at FF) driven by a ``BUFx24``, whose own output slew is
 stage read 0.253 ns on the same pin, so the whole route after the change
 added 26%, more than the change's 10% margin covers. This is a weakness
 of the buffer tree that placement builds for ``scan_en``: leaf nets of that
-size depend on how their wire is routed. It passed here by 0.3 ps and is
-not yet fixed.
+size depend on how their wire is routed. Over all input pins above 200 ps
+at FF, the final route read up to 28.5% more than the change stage (99%
+of them within 24.8%). The change stage now repairs slew and capacitance
+with a 30% margin (commit 4f18b29); on the routed database of this run its
+func session inserted 98 buffers in 95 nets for it.
 
 5. Clock tree
 =============

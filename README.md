@@ -31,10 +31,12 @@ Open in `signoff/pending`:
   79e8856 the change stage repairs the paths between `clk` and `pclk`
   against 23 ps of hold uncertainty; no clean run has carried that yet.
 
-Weakness found in run clean-4, not fixed: the worst slew, 0.3197 ns at FF
-against 0.32, is at the far end of an 87-pin leaf net of the `scan_en`
-buffer tree. The change stage read 0.253 ns there; the route after it
-added 26%, more than the change's 10% margin.
+Weakness found in run clean-4: the worst slew, 0.3197 ns at FF against
+0.32, is at the far end of an 87-pin leaf net of the `scan_en` buffer tree.
+The change stage read 0.253 ns there; the route after it added 26%, more
+than the change's 10% margin. Since commit 4f18b29 the change stage
+repairs with a 30% margin (98 buffers on the routed database of run
+clean-4); no clean run has carried that yet.
 
 Closed since run clean-3: the DRC markers at the SRAM pin copies (the
 copies run past the pins), the hold miss from the change stage's missing
