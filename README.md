@@ -29,14 +29,18 @@ Open in `signoff/pending`:
   met (+6.6 ps); the route of the whole block after it made the 17 delay
   buffers in front of the `pclk` tree 12.9 ps slower at FF. Since commit
   79e8856 the change stage repairs the paths between `clk` and `pclk`
-  against 23 ps of hold uncertainty; no clean run has carried that yet.
+  against 23 ps of hold uncertainty. Run eco-4 took that change stage and
+  the route after it on the build of run clean-4: hold in shift at FF came
+  out +4.3 ps and every slack item passed (`runs/eco_cross_hold.rst`).
+  No clean run has carried it yet.
 
 Weakness found in run clean-4: the worst slew, 0.3197 ns at FF against
 0.32, is at the far end of an 87-pin leaf net of the `scan_en` buffer tree.
 The change stage read 0.253 ns there; the route after it added 26%, more
-than the change's 10% margin. Since commit 4f18b29 the change stage
-repairs with a 30% margin (98 buffers on the routed database of run
-clean-4); no clean run has carried that yet.
+than the change's 10% margin, and in run eco-4, routed again with the same
+margin, 7 scan enable pins ended at up to 0.3228 ns. Since commit 4f18b29
+the change stage repairs with a 30% margin (98 buffers on the routed
+database of run clean-4); no run has carried that through the route yet.
 
 Closed since run clean-3: the DRC markers at the SRAM pin copies (the
 copies run past the pins), the hold miss from the change stage's missing
