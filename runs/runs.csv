@@ -40,3 +40,7 @@ clean-4,7a668cd,eco_func,0.0,0.0,0.0,,,8641.2,53727
 clean-4,7a668cd,eco_shift,0.0,0.0,0.0,,,8641.9,53736
 clean-4,7a668cd,eco_route,0.0,0.0,0.0,,0,8641.9,53736
 clean-4,7a668cd,final,0.0,0.0,0.0,,,8641.9,53736
+eco-4,79e8856,eco_shift,0.0,0.0,0.0,,,8645.4,53784
+eco-4,79e8856,eco_route,0.0,0.0,0.0,,0,8645.4,53784
+eco-4,79e8856,final,0.0,0.0,0.0,,,8645.4,53784
+cts-exchange,7a668cd,cts (feed rounds only),,,,,,,
