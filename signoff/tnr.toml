@@ -62,6 +62,25 @@ to_ns    = 255762
 built     = "build/tnr/power_sources.toml"
 committed = "signoff/tnr_power_sources.toml"
 
+# The hand-off views that the repository keeps (make handoff-views) must be
+# those of the final database: abstract, constraints and timing models of
+# each mode and corner, and the Vt report.
+[[rebuilt]]
+built     = "build/tnr/final/tnr.lef"
+committed = "views/tnr.lef"
+
+[[rebuilt]]
+built     = "build/tnr/final/tnr_*_*.lib"
+committed = "views/tnr_*_*.lib"
+
+[[rebuilt]]
+built     = "build/tnr/final/tnr_*_*.sdc"
+committed = "views/tnr_*_*.sdc"
+
+[[rebuilt]]
+built     = "build/tnr/final/tnr_vt.txt"
+committed = "views/tnr_vt.txt"
+
 # ---------------------------------------------------------------------------
 # Inserted test logic
 # ---------------------------------------------------------------------------
