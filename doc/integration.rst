@@ -209,14 +209,12 @@ grid and has to be shared with the chip's grid, since their drops add.
 7. Open items
 =============
 
-The block is not signed off. The last full run (run clean-4) missed hold
-by up to 6.4 ps at 11 endpoints in shift at FF, all reads of the core's
-response word into ``apb_prdata``, because the route after the change
-stage made the ``pclk`` delay chain 12.9 ps slower. The change stage now
-repairs the paths between the clocks with a larger margin, which no clean
-run has carried yet. The views listed in section 2 are therefore not
-final. The worst slew in that run, 0.3197 ns at FF against 0.32, lies on a
-leaf net of the ``scan_en`` buffer tree; the change stage now repairs slew
-with a larger margin, which no clean run has carried yet either. Figures
-that rest on the fakeram abstracts (the SRAM paths, the power and the drop)
-are estimates.
+The block signs off: the last full run (run clean-5) ended with every
+sign-off group passed and an empty pending list, and the views in
+``views/`` are those of that run. Release 1.0 is not made yet; it is a
+clean ``make signoff`` with ``--release`` that must rebuild these views
+equal. Hold at FF has 3.8 ps to spare at ``scan_in[1]`` and 5.2 ps at an
+SRAM write data pin, in the block alone: the chip must time these paths
+with the instance's SPEF, and may read a few picoseconds less there.
+Figures that rest on the fakeram abstracts (the SRAM paths, the power and
+the drop) are estimates.

@@ -44,3 +44,11 @@ eco-4,79e8856,eco_shift,0.0,0.0,0.0,,,8645.4,53784
 eco-4,79e8856,eco_route,0.0,0.0,0.0,,0,8645.4,53784
 eco-4,79e8856,final,0.0,0.0,0.0,,,8645.4,53784
 cts-exchange,7a668cd,cts (feed rounds only),,,,,,,
+clean-5,f6f3df9,place,0.0,0.0,0.0,,,8074.8,49928
+clean-5,f6f3df9,cts,0.0,0.0,0.0,,,8619.2,53475
+clean-5,f6f3df9,global_route,0.0,0.0,0.0,0,,8638.7,53719
+clean-5,f6f3df9,route,0.0,0.0,0.0,,0,8638.7,53719
+clean-5,f6f3df9,eco_func,0.0,0.0,0.0,,,8671.7,53819
+clean-5,f6f3df9,eco_shift,0.0,0.0,0.0,,,8679.3,53922
+clean-5,f6f3df9,eco_route,0.0,0.0,0.0,,0,8679.3,53922
+clean-5,f6f3df9,final,0.0,0.0,0.0,,,8679.3,53922

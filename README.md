@@ -7,51 +7,39 @@ frame has been warped by the gyro orientation, a lens and stabilization mesh
 and a residual block search. It is hardened flat on ASAP7 at 1.10 GHz as the
 level `tnr`, with about 50,000 standard cells and ten SRAM macros.
 
-![Routed layout of tnr, run clean-4](runs/tnr_route.png)
+![Routed layout of tnr, run clean-5](runs/tnr_route.png)
 
 ## Status
 
-The block is **not signed off**. `make signoff` from a clean checkout of
-commit 7a668cd (run clean-4) rebuilt every stage from the RTL to GDS with
-the change stage on, routed clean twice, wrote the hand-off views and ran
-the sign-off command and the own checks, 3 hours 44 minutes in all
-(`runs/closure_clean4.rst`). Its verdict is **SIGNOFF FAIL**: 29 groups
-pass, slack is open on its pending row, and drc failed only because the
-pending list still held the row of run clean-3 for markers that no longer
-occur. The layout passes the deck, every planted fault is caught, and the
-own checks pass on the final database. The figures below are those of run
-clean-4 (`runs/signoff.csv`) unless the table names another run.
+The block **signs off**. `make signoff` from a clean checkout of commit
+f6f3df9 (run clean-5) rebuilt every stage from the RTL to GDS with the
+change stage on, routed clean twice, wrote the hand-off views and ran the
+sign-off command and the own checks, 3 hours 23 minutes in all
+(`runs/closure_clean5.rst`). Every group passed but slack, which failed
+only because its pending row no longer covered a miss. With that row
+removed and the run's hand-off views committed in `views/` (commit
+aa87f5b), the sign-off command, run again on the build of run clean-5,
+ended **SIGNOFF PASS** with 31 groups passed and `signoff/pending` empty;
+the own checks passed. That second verdict is not from a clean checkout of
+aa87f5b: the release run is. The figures below are those of run clean-5
+(`runs/signoff.csv`) unless the table names another run.
 
-Open in `signoff/pending`:
+Closed in run clean-5: hold in shift at FF (the change stage repairs the
+paths between `clk` and `pclk` against 23 ps of hold uncertainty, commit
+79e8856; the reads of the response word into `apb_prdata` went from -6.4
+to +7.9 ps), and the slew margin (the change stage repairs slew with a
+30% margin, commit 4f18b29; the worst pin went from 0.3197 to 0.2872 ns
+at FF against 0.32).
 
-- slack: hold misses by 6.4 ps at 11 endpoints in shift at FF, all reads
-  of the core's response word into `apb_prdata`. The change stage saw them
-  met (+6.6 ps); the route of the whole block after it made the 17 delay
-  buffers in front of the `pclk` tree 12.9 ps slower at FF. Since commit
-  79e8856 the change stage repairs the paths between `clk` and `pclk`
-  against 23 ps of hold uncertainty. Run eco-4 took that change stage and
-  the route after it on the build of run clean-4: hold in shift at FF came
-  out +4.3 ps and every slack item passed (`runs/eco_cross_hold.rst`).
-  No clean run has carried it yet.
-
-Weakness found in run clean-4: the worst slew, 0.3197 ns at FF against
-0.32, is at the far end of an 87-pin leaf net of the `scan_en` buffer tree.
-The change stage read 0.253 ns there; the route after it added 26%, more
-than the change's 10% margin, and in run eco-4, routed again with the same
-margin, 7 scan enable pins ended at up to 0.3228 ns. Since commit 4f18b29
-the change stage repairs with a 30% margin (98 buffers on the routed
-database of run clean-4); no run has carried that through the route yet.
-
-Closed since run clean-3: the DRC markers at the SRAM pin copies (the
-copies run past the pins), the hold miss from the change stage's missing
-clock wires (it keeps them), and the clock spread: the gate feeds now
-exchange places on full tap nets, and the register arrivals lie within
-21.4 ps of their mean at the tree stage against 30 ps (run cts-exchange,
-run clean-4).
+Weaknesses: hold at FF has 3.8 ps to spare (at `scan_in[1]`) and 5.2 ps
+at an SRAM write data pin whose view is typical only; a chip that times
+the block flat can read a few picoseconds less. The 30% slew margin and
+the 23 ps uncertainty between the clocks cover the drift that run clean-4
+measured in the route after the change stage, not a larger one.
 
 Since run clean-1 the RTL holds each stored value once and synthesis keeps
 every register, so the RTL comparison passes. The outline is sized so that
-the routed cells fill 54% of the free area (53.5% measured). The power grid
+the routed cells fill 54% of the free area (53.8% measured). The power grid
 has M8 copies of every rail and 0.8 um M9 straps, so the drop stays under
 3% with the chip feeding each net at points 50 um apart. scan_en and
 test_mode get buffer trees at placement. The clock cells are SLVT, and the
@@ -64,37 +52,38 @@ The RTL is frozen at commit e465d38; the testbench has changed since, the
 RTL has not. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-Release 1.0 is not made yet: it needs a clean run that signs off, the
-hand-off views of that run committed in `views/`, and a second clean run
-with `--release` that rebuilds them equal.
+Release 1.0 is not made yet: it is a clean `make signoff` of commit
+aa87f5b or later with `--release`, which must end SIGNOFF PASS and rebuild
+the committed views equal.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, 27 ps uncertainty | +18.5 ps worst slack (func SS) | clean-4 | met |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | func FF +5.6 ps, shift TT +7.9 ps; shift FF -6.4 ps at 11 endpoints | clean-4 | open |
-| APB clock | 5.0 ns, 150 ps uncertainty | met in both modes | clean-4 | met |
-| Port budgets and port skew | 360 / 500 / 450 / 2,250 ps | met; port register skew 19.3 ps at SS (at most 45.5) | clean-4 | met |
-| Clock tree, insertion | 360 ps, derived from the tree (specification 12.1) | latest register 346.8 ps, mean 325.5 ps at the tree stage; 294 ps mean at sign-off | clean-4 | met |
-| Clock tree, spread | registers within 30 ps of the mean | 21.4 ps at the tree stage | clean-4 | met |
-| Full scan | 12 chains within one flop | 12 chains of 963 flops, shift simulation passes on the final netlist | clean-4 | met |
-| Standard cells | about 50,000 (ceiling 100,000) | 52,185 synthesized, 53,736 routed | clean-4 | met |
-| Die area | at most 25,300 um2 | 25,093 um2 (194.022 x 129.330 um) | clean-4 | met |
-| Utilization | 54% of the free area within one point, routed | 53.5% (54.2% with taps) | clean-4 | met |
-| Throughput | at most 6,000 fill cycles a stripe | 1,747 on a 2,160-row stripe after `CTRL.ENABLE`, 1,702 mid-frame | clean-4, function-2 | met |
+| Core clock, setup at SS with 5% OCV | 909 ps, 27 ps uncertainty | +19.0 ps worst slack (func SS) | clean-5 | met |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +3.8 ps worst (FF, both modes), +6.3 ps at TT, +7.4 ps at SS; paths between the clocks +7.9 ps at FF | clean-5 | met |
+| APB clock | 5.0 ns, 150 ps uncertainty | met in both modes | clean-5 | met |
+| Port budgets and port skew | 360 / 500 / 450 / 2,250 ps | met; port register skew 19.8 ps at SS (at most 45.5) | clean-5 | met |
+| Clock tree, insertion | 360 ps, derived from the tree (specification 12.1) | latest register 346.8 ps, mean 325.5 ps at the tree stage; mean arrival at sign-off (SS) 270 ps for clk, 294 ps for pclk | clean-5 | met |
+| Clock tree, spread | registers within 30 ps of the mean | 21.4 ps at the tree stage | clean-5 | met |
+| Full scan | 12 chains within one flop | 12 chains of 963 flops, shift simulation passes on the final netlist | clean-5 | met |
+| Standard cells | about 50,000 (ceiling 100,000) | 52,185 synthesized, 53,922 routed | clean-5 | met |
+| Die area | at most 25,300 um2 | 25,093 um2 (194.022 x 129.330 um) | clean-5 | met |
+| Utilization | 54% of the free area within one point, routed | 53.8% (54.5% with taps) | clean-5 | met |
+| Throughput | at most 6,000 fill cycles a stripe | 1,747 on a 2,160-row stripe after `CTRL.ENABLE`, 1,702 mid-frame | clean-5, function-2 | met |
 | Latency coordinate to pixel | at most 8 cycles | 7 on every pixel, by a bench assertion | function-2 | met |
-| Power | none | 27.7 mW at TT over a steady full-height window (estimate: fakeram power) | clean-4 | recorded |
-| Static IR drop | at most 3% a rail, fed at points 50 um apart | VDD 2.51% (17.6 mV), VSS 1.90% (estimate: fakeram power) | clean-4 | met |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 9.9%, RVT 63.6%; 440.3 uW leakage at TT, 82% of it in SLVT | clean-4 | met |
-| Bench | every run passes | 11 of 11 on the RTL | clean-4 | met |
-| Gate-level bench | every run passes | every run on the synthesized and final netlists (22 of 22 items) | clean-4 | met |
-| Coverage | 90% of lines and branches | 99.0% and 98.5% | clean-4 | met |
-| Mutants | 85% overall, 70% in control | 96.7% and 95%; survivors: the search's active flag, the APB request hold outside idle | clean-4 | met |
-| Equivalence | final netlist to synthesis | proved | clean-4 | met |
-| RTL comparison | final netlist to RTL | 7 of 7 items pass | clean-4 | met |
-| Routing | no violation | 0 router violations, 312.9 mm of wire | clean-4 | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over at SS, TT and FF in both modes (worst 0.3197 ns at FF, limit 0.32); every port buffered | clean-4 | met |
-| DRC, LVS, grid | clean | no DRC marker (the group failed only on a stale pending row); LVS and grid pass | clean-4 | met |
-| Planted faults | every fault caught | 11 of 11 caught | clean-4 | met |
+| Power | none | 27.7 mW at TT over a steady full-height window (estimate: fakeram power) | clean-5 | recorded |
+| Static IR drop | at most 3% a rail, fed at points 50 um apart | VDD 2.52% (17.7 mV), VSS 1.90% (estimate: fakeram power) | clean-5 | met |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 9.9%, RVT 63.7%; 440.7 uW leakage at TT, 82% of it in SLVT (`views/tnr_vt.txt`) | clean-5 | met |
+| Bench | every run passes | 11 of 11 on the RTL | clean-5 | met |
+| Gate-level bench | every run passes | every run on the synthesized and final netlists (22 of 22 items) | clean-5 | met |
+| Coverage | 90% of lines and branches | 99.0% and 98.5% | clean-5 | met |
+| Mutants | 85% overall, 70% in control | 96.7% and 95%; survivors: the search's active flag, the APB request hold outside idle | clean-5 | met |
+| Equivalence | final netlist to synthesis | proved | clean-5 | met |
+| RTL comparison | final netlist to RTL | 7 of 7 items pass | clean-5 | met |
+| Routing | no violation | 0 router violations, 313.3 mm of wire | clean-5 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over at SS, TT and FF in both modes (worst 0.2872 ns at FF, limit 0.32); every port buffered | clean-5 | met |
+| DRC, LVS, grid | clean | no DRC marker; LVS and grid pass | clean-5 | met |
+| Planted faults | every fault caught | 11 of 11 caught | clean-5 | met |
+| Hand-off views | committed views equal the built ones | 15 of 15 `[[rebuilt]]` items (LEF, 6 SDC, 6 Liberty, Vt report, feed points) | clean-5 (sign-off at aa87f5b) | met |
 
 Figures that rest on the fakeram abstracts (typical-only timing and no
 layout) are estimates: the SRAM paths in every timing figure, the power and
@@ -116,6 +105,7 @@ the drop.
 | `signoff/` | sign-off configuration, locked limits, feed points, open items |
 | `faults/` | deliberate test bugs that the sign-off plants in copies of the project |
 | `runs/` | table of runs, run records and layout pictures |
+| `views/` | hand-off views of the last signed-off run: abstract LEF, SDC and Liberty model of each mode and corner, Vt report (generated by `make handoff`) |
 
 ## Tools
 
