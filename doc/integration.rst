@@ -209,12 +209,13 @@ grid and has to be shared with the chip's grid, since their drops add.
 7. Open items
 =============
 
-The block signs off: the last full run (run clean-5) ended with every
-sign-off group passed and an empty pending list, and the views in
-``views/`` are those of that run. Release 1.0 is not made yet; it is a
-clean ``make signoff`` with ``--release`` that must rebuild these views
-equal. Hold at FF has 3.8 ps to spare at ``scan_in[1]`` and 5.2 ps at an
-SRAM write data pin, in the block alone: the chip must time these paths
-with the instance's SPEF, and may read a few picoseconds less there.
+Release 1.0 is commit 7d4e1d8. A clean ``make signoff`` of that commit
+with ``--release`` (run release-1) ended SIGNOFF PASS with every sign-off
+group that applies passed and an empty pending list, and rebuilt the views
+in ``views/`` equal. The Copper-TNR Release Notes give its contents,
+figures and limits. Hold at FF has 3.8 ps to spare at ``scan_in[1]`` and
+5.2 ps at an SRAM write data pin, in the block alone: the chip must time
+these paths with the instance's SPEF, and may read a few picoseconds less
+there.
 Figures that rest on the fakeram abstracts (the SRAM paths, the power and
 the drop) are estimates.

@@ -7,22 +7,23 @@ frame has been warped by the gyro orientation, a lens and stabilization mesh
 and a residual block search. It is hardened flat on ASAP7 at 1.10 GHz as the
 level `tnr`, with about 50,000 standard cells and ten SRAM macros.
 
-![Routed layout of tnr, run clean-5](runs/tnr_route.png)
+![Routed layout of tnr, run release-1](runs/tnr_route.png)
 
 ## Status
 
-The block **signs off**. `make signoff` from a clean checkout of commit
-f6f3df9 (run clean-5) rebuilt every stage from the RTL to GDS with the
-change stage on, routed clean twice, wrote the hand-off views and ran the
-sign-off command and the own checks, 3 hours 23 minutes in all
-(`runs/closure_clean5.rst`). Every group passed but slack, which failed
-only because its pending row no longer covered a miss. With that row
-removed and the run's hand-off views committed in `views/` (commit
-aa87f5b), the sign-off command, run again on the build of run clean-5,
-ended **SIGNOFF PASS** with 31 groups passed and `signoff/pending` empty;
-the own checks passed. That second verdict is not from a clean checkout of
-aa87f5b: the release run is. The figures below are those of run clean-5
-(`runs/signoff.csv`) unless the table names another run.
+**Release 1.0 is commit 7d4e1d8** (release notes: `doc/release.rst`).
+`make signoff JOBS=8 SIGNOFF_FLAGS=--release` from a clean checkout of that
+commit (run release-1) rebuilt every stage from the RTL to GDS with the
+change stage on, routed clean twice, wrote the hand-off views, which equal
+the committed ones in `views/`, and ran the sign-off command and the own
+checks, 4 hours 58 minutes in all (`runs/release_1.rst`). It ended
+**SIGNOFF PASS** with 31 groups passed and `signoff/pending` empty, and the
+own checks passed. Its figures equal those of run clean-5 (commit f6f3df9,
+`runs/closure_clean5.rst`), the closure run whose build first signed off;
+commit 7d4e1d8 differs from the build inputs of that run only in the
+committed views, the sign-off configuration that names them and the empty
+pending list. The figures below are those of run release-1 unless the
+table names another run; `runs/signoff.csv` holds the recorded ones.
 
 Closed in run clean-5: hold in shift at FF (the change stage repairs the
 paths between `clk` and `pclk` against 23 ps of hold uncertainty, commit
@@ -35,7 +36,13 @@ Weaknesses: hold at FF has 3.8 ps to spare (at `scan_in[1]`) and 5.2 ps
 at an SRAM write data pin whose view is typical only; a chip that times
 the block flat can read a few picoseconds less. The 30% slew margin and
 the 23 ps uncertainty between the clocks cover the drift that run clean-4
-measured in the route after the change stage, not a larger one.
+measured in the route after the change stage, not a larger one. The
+other limits of the release (the fakeram abstracts, the design rule deck
+on 52 of 260 windows, 18 compare points of the RTL comparison on random
+simulation, the proofs with `scan_en` and `test_mode` at 0, no antenna
+rules in the kit, two surviving mutants, inferred clock gates in place of
+wrapped ones, and 53,922 cells against the planned 50,000) are listed in
+the release notes, section 4.
 
 Since run clean-1 the RTL holds each stored value once and synthesis keeps
 every register, so the RTL comparison passes. The outline is sized so that
@@ -52,38 +59,34 @@ The RTL is frozen at commit e465d38; the testbench has changed since, the
 RTL has not. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-Release 1.0 is not made yet: it is a clean `make signoff` of commit
-aa87f5b or later with `--release`, which must end SIGNOFF PASS and rebuild
-the committed views equal.
-
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 909 ps, 27 ps uncertainty | +19.0 ps worst slack (func SS) | clean-5 | met |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +3.8 ps worst (FF, both modes), +6.3 ps at TT, +7.4 ps at SS; paths between the clocks +7.9 ps at FF | clean-5 | met |
-| APB clock | 5.0 ns, 150 ps uncertainty | met in both modes | clean-5 | met |
-| Port budgets and port skew | 360 / 500 / 450 / 2,250 ps | met; port register skew 19.8 ps at SS (at most 45.5) | clean-5 | met |
-| Clock tree, insertion | 360 ps, derived from the tree (specification 12.1) | latest register 346.8 ps, mean 325.5 ps at the tree stage; mean arrival at sign-off (SS) 270 ps for clk, 294 ps for pclk | clean-5 | met |
-| Clock tree, spread | registers within 30 ps of the mean | 21.4 ps at the tree stage | clean-5 | met |
-| Full scan | 12 chains within one flop | 12 chains of 963 flops, shift simulation passes on the final netlist | clean-5 | met |
-| Standard cells | about 50,000 (ceiling 100,000) | 52,185 synthesized, 53,922 routed | clean-5 | met |
-| Die area | at most 25,300 um2 | 25,093 um2 (194.022 x 129.330 um) | clean-5 | met |
-| Utilization | 54% of the free area within one point, routed | 53.8% (54.5% with taps) | clean-5 | met |
-| Throughput | at most 6,000 fill cycles a stripe | 1,747 on a 2,160-row stripe after `CTRL.ENABLE`, 1,702 mid-frame | clean-5, function-2 | met |
+| Core clock, setup at SS with 5% OCV | 909 ps, 27 ps uncertainty | +19.0 ps worst slack (func SS) | release-1 | met |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | +3.8 ps worst (FF, both modes), +6.3 ps at TT, +7.4 ps at SS; paths between the clocks +7.9 ps at FF | release-1 | met |
+| APB clock | 5.0 ns, 150 ps uncertainty | met in both modes | release-1 | met |
+| Port budgets and port skew | 360 / 500 / 450 / 2,250 ps | met; port register skew 19.8 ps at SS (at most 45.5) | release-1 | met |
+| Clock tree, insertion | 360 ps, derived from the tree (specification 12.1) | latest register 346.8 ps, mean 325.5 ps at the tree stage; mean arrival at sign-off (SS) 270 ps for clk, 294 ps for pclk | release-1 | met |
+| Clock tree, spread | registers within 30 ps of the mean | 21.4 ps at the tree stage | release-1 | met |
+| Full scan | 12 chains within one flop | 12 chains of 963 flops, shift simulation passes on the final netlist | release-1 | met |
+| Standard cells | about 50,000 (ceiling 100,000) | 52,185 synthesized, 53,922 routed | release-1 | met |
+| Die area | at most 25,300 um2 | 25,093 um2 (194.022 x 129.330 um) | release-1 | met |
+| Utilization | 54% of the free area within one point, routed | 53.8% (54.5% with taps) | release-1 | met |
+| Throughput | at most 6,000 fill cycles a stripe | 1,747 on a 2,160-row stripe after `CTRL.ENABLE`, 1,702 mid-frame | release-1, function-2 | met |
 | Latency coordinate to pixel | at most 8 cycles | 7 on every pixel, by a bench assertion | function-2 | met |
-| Power | none | 27.7 mW at TT over a steady full-height window (estimate: fakeram power) | clean-5 | recorded |
-| Static IR drop | at most 3% a rail, fed at points 50 um apart | VDD 2.52% (17.7 mV), VSS 1.90% (estimate: fakeram power) | clean-5 | met |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 9.9%, RVT 63.7%; 440.7 uW leakage at TT, 82% of it in SLVT (`views/tnr_vt.txt`) | clean-5 | met |
-| Bench | every run passes | 11 of 11 on the RTL | clean-5 | met |
-| Gate-level bench | every run passes | every run on the synthesized and final netlists (22 of 22 items) | clean-5 | met |
-| Coverage | 90% of lines and branches | 99.0% and 98.5% | clean-5 | met |
-| Mutants | 85% overall, 70% in control | 96.7% and 95%; survivors: the search's active flag, the APB request hold outside idle | clean-5 | met |
-| Equivalence | final netlist to synthesis | proved | clean-5 | met |
-| RTL comparison | final netlist to RTL | 7 of 7 items pass | clean-5 | met |
-| Routing | no violation | 0 router violations, 313.3 mm of wire | clean-5 | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over at SS, TT and FF in both modes (worst 0.2872 ns at FF, limit 0.32); every port buffered | clean-5 | met |
-| DRC, LVS, grid | clean | no DRC marker; LVS and grid pass | clean-5 | met |
-| Planted faults | every fault caught | 11 of 11 caught | clean-5 | met |
-| Hand-off views | committed views equal the built ones | 15 of 15 `[[rebuilt]]` items (LEF, 6 SDC, 6 Liberty, Vt report, feed points) | clean-5 (sign-off at aa87f5b) | met |
+| Power | none | 27.7 mW at TT over a steady full-height window (estimate: fakeram power) | release-1 | recorded |
+| Static IR drop | at most 3% a rail, fed at points 50 um apart | VDD 2.52% (17.7 mV), VSS 1.90% (estimate: fakeram power) | release-1 | met |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 9.9%, RVT 63.7%; 440.7 uW leakage at TT, 82% of it in SLVT (`views/tnr_vt.txt`) | release-1 | met |
+| Bench | every run passes | 11 of 11 on the RTL | release-1 | met |
+| Gate-level bench | every run passes | every run on the synthesized and final netlists (22 of 22 items) | release-1 | met |
+| Coverage | 90% of lines and branches | 99.0% and 98.5% | release-1 | met |
+| Mutants | 85% overall, 70% in control | 96.7% and 95%; survivors: the search's active flag, the APB request hold outside idle | release-1 | met |
+| Equivalence | final netlist to synthesis | proved | release-1 | met |
+| RTL comparison | final netlist to RTL | 7 of 7 items pass | release-1 | met |
+| Routing | no violation | 0 router violations, 313.3 mm of wire | release-1 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 0 pins over at SS, TT and FF in both modes (worst 0.2872 ns at FF, limit 0.32); every port buffered | release-1 | met |
+| DRC, LVS, grid | clean | no DRC marker; LVS and grid pass | release-1 | met |
+| Planted faults | every fault caught | 11 of 11 caught | release-1 | met |
+| Hand-off views | committed views equal the built ones | 15 of 15 `[[rebuilt]]` items (LEF, 6 SDC, 6 Liberty, Vt report, feed points) | release-1 | met |
 
 Figures that rest on the fakeram abstracts (typical-only timing and no
 layout) are estimates: the SRAM paths in every timing figure, the power and
@@ -93,7 +96,7 @@ the drop.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface description, design review, integration notes (reStructuredText) |
+| `doc/` | specification, interface description, design review, integration notes, release notes (reStructuredText) |
 | `rtl/` | SystemVerilog RTL, one module per file, top `tnr` |
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | bit-exact Python reference model and its self-test |
