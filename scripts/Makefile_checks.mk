@@ -61,11 +61,12 @@ check-layout-negative: $(VT_DESIGN)
 	    $(CHECKS_BUILD)/layout_negative
 
 # --------------------------------------------------------------------------
-# No clock gate enabled from the flops that it clocks
+# Clock gate enables against own flops and the synchronized resets
 # --------------------------------------------------------------------------
 .PHONY: check-gate-enables check-gate-enables-negative
 check-gate-enables: $(TNR_BUILD)/synth/tnr.v
 	$(TNR_PYTHON) scripts/check_gate_enables.py $<
 
-check-gate-enables-negative:
-	$(TNR_PYTHON) scripts/check_gate_enables.py --negative
+# The last negative case edits a copy of the synthesized netlist
+check-gate-enables-negative: $(TNR_BUILD)/synth/tnr.v
+	$(TNR_PYTHON) scripts/check_gate_enables.py --negative $<
