@@ -1334,7 +1334,7 @@ cycles with it.
 13.3 Own checks
 ---------------
 
-Four checks of the project's own cover what sign-off does not measure. Each
+The project's own checks cover what sign-off does not measure. Each
 prints a PASS or FAIL line, and each has a negative target that must see it
 fail on a broken copy made at run time.
 
@@ -1380,9 +1380,19 @@ with no hardened partition.
 The clock gate check traces the enable of every gate in the synthesized
 netlist back through the logic to the flops that feed it, and fails if any
 of them is clocked by the same gate, since such an enable could stay
-unknown after power-up and never open the gate (design review P1). Its
-negative target builds a three-cell netlist whose gate is enabled from its
-own flop.
+unknown after power-up and never open the gate (design review P1). The
+same check evaluates the netlist in three values with both synchronized
+resets asserted, ``scan_en`` and ``test_mode`` at 0, and every other input,
+flop and macro output unknown, from the cell functions of the kit's
+Liberty. A flop whose next state is then 0 or 1 is a reset flop, and the
+gate that clocks it must have its enable at 1, so that reset reaches it
+whatever the functional enable. The locked testbench cannot see a missing
+reset term, because a stripe start clears those registers before they are
+read. The negative target runs a three-cell netlist whose gate is enabled
+from its own flop, a small netlist with one gate that lacks the reset term,
+and a copy of the synthesized netlist in which one gate's enable is moved
+off its reset term. A cell without a function, an undriven net in an
+enable cone or a netlist line that is not understood fails the check.
 
 13.4 Lockstep comparison with release 1.0
 -----------------------------------------
