@@ -317,7 +317,13 @@ The structural check of P1 (``scripts/check_gate_enables.py``) traces each
 gate's enable back to the flops that feed it. It passes on the 273 gates of
 release 1.1, finds 62 flops that feed the enables of their own gates among
 the inferred gates of release 1.0 (the band's tag registers), and fails on
-its own negative case.
+its own negative case. The same check evaluates the synthesized netlist with
+both synchronized resets asserted and every other source unknown: 98 gates
+serve 1,152 reset flops, and each of them opens in reset. The locked
+testbench does not see a gate enable without its reset term, since a stripe
+start clears those registers before they are read, and the check's negative
+target moves one gate of the design netlist off its reset term and must see
+it fail.
 
 The per-entry gates of register arrays brought out one more fault before any
 run: an unpacked array whose entries are written on different gated clocks
