@@ -70,3 +70,16 @@ check-gate-enables: $(TNR_BUILD)/synth/tnr.v
 # The last negative case edits a copy of the synthesized netlist
 check-gate-enables-negative: $(TNR_BUILD)/synth/tnr.v
 	$(TNR_PYTHON) scripts/check_gate_enables.py --negative $<
+
+# --------------------------------------------------------------------------
+# Clock gate enable duties against the committed reference
+# --------------------------------------------------------------------------
+.PHONY: check-gate-duty check-gate-duty-negative gate-duty-reference
+check-gate-duty:
+	$(TNR_PYTHON) scripts/check_gate_duty.py --out $(CHECKS_BUILD)/gate_duty
+
+check-gate-duty-negative:
+	$(TNR_PYTHON) scripts/check_gate_duty.py --negative --out $(CHECKS_BUILD)/gate_duty_negative
+
+gate-duty-reference:
+	$(TNR_PYTHON) scripts/check_gate_duty.py --update --out $(CHECKS_BUILD)/gate_duty_reference
