@@ -1394,6 +1394,18 @@ and a copy of the synthesized netlist in which one gate's enable is moved
 off its reset term. A cell without a function, an undriven net in an
 enable cone or a netlist line that is not understood fails the check.
 
+The gate duty check runs the workload with a monitor bound to every gate
+and counts the cycles in which each enable is high over the power window
+(19,075 to 255,762 ns). Each count must not exceed the committed reference
+(``tests/gate_duty_reference.txt``, written by ``make gate-duty-reference``)
+by even one cycle, since the workload is fixed and the counts repeat
+exactly. A gate that is missing, new, or never opens against a nonzero
+reference fails, and a lower count passes and is listed. An enable that is
+wider than needed changes no output, so the testbench cannot see it and
+only the power shows it. The negative target widens the step compare of
+``u_coord.u_setup.u_gate_row_du1`` in a copy of the RTL (2,032 enabled
+cycles become 124,171) and must see the check fail.
+
 13.4 Lockstep comparison with release 1.0
 -----------------------------------------
 
