@@ -70,3 +70,6 @@ power-1,f79908f,cts,0.0,0.0,0.0,,,8111.0,51348
 power-1,f79908f,global_route,0.0,0.0,0.0,0,,8130.7,51579
 power-1,f79908f,route,0.0,0.0,0.0,,0,8130.7,51579
 power-1,a318efe,final,0.0,0.0,0.0,,,8130.7,51579
+power-2,e5520cc,route,0.0,0.0,0.0,,0,8146.6,51763
+power-2,e5520cc,eco_route,-20.7,-86.5,0.0,,0,8232.5,52604
+power-2,e5520cc,final,-23.8,-193.6,8.0,,0,8232.5,52604

@@ -44,47 +44,52 @@ The release 1.1 targets stand as goals in `signoff/tnr.toml`. Their state
 is given in the following table; `runs/power_gates_tree.rst` and the run
 records hold the figures.
 
-| Figure | Release 1.0 (run power-base) | Release 1.1 target | Best so far | Run | State |
-|---|---|---|---|---|---|
-| Total power `power_mw` | 27.72 mW | at most 26.3 mW | 22.60 mW | power-1 | met in a trial run without the change stage |
-| Clock network `clock_power_mw` | 8.10 mW | at most 6.8 mW | 5.37 mW | power-1 | met in the same trial |
-| Leakage `leakage_power_mw` | 0.181 mW | at most 0.075 mW | 0.040 mW | power-1 | met in the same trial |
-| Vt mix | SLVT 9.9%, RVT 63.7% | SLVT at most 28%, RVT at least 35% | SLVT 4.2%, RVT 87.9% | power-1 | met |
-| Hold at FF, both modes | +3.8 ps (release-1) | at least +6 ps | -16.3 ps in shift, +3.4 ps in func | power-1 | open: the trial left out the change stage, which repairs these paths |
-| Clock-pin slew at TT | 60 ps limit | 60 ps | 70.1 ps at 106 pins | power-1 | open: the tree now sizes the gates that drive flops, not yet run |
-| Setup at SS | +19.0 ps (release-1) | at least 0 at 909 ps with 27 ps of uncertainty | +10.8 ps, the Vt recovery's margin | power-1 | met |
-| Utilization, fixed outline | 53.8% (release-1) | 54% within one point | 50.4% routed | power-1 | missed: the gates removed 414 um2 of hold multiplexers, and the outline is fixed |
+| Figure | Release 1.0 (run power-base) | Release 1.1 target | Run power-2 | State |
+|---|---|---|---|---|
+| Total power `power_mw` | 27.72 mW | at most 26.3 mW | 22.49 mW | met |
+| Clock network `clock_power_mw` | 8.10 mW | at most 6.8 mW | 5.20 mW | met |
+| Leakage `leakage_power_mw` | 0.181 mW | at most 0.075 mW | 0.040 mW | met |
+| Vt mix | SLVT 9.9%, RVT 63.7% | SLVT at most 28%, RVT at least 35% | SLVT 4.1%, RVT 88.7% | met |
+| Hold at FF, both modes | +3.8 ps (release-1) | at least +6 ps | +8.0 ps | met |
+| Setup at SS | +19.0 ps (release-1) | at least 0 at 909 ps with 27 ps of uncertainty | -23.8 ps on 15 endpoints from `u_pair.u_segment.read_slot[1]` | open: lost in the route after the change stage |
+| Clock-pin slew at TT | 60 ps limit | 60 ps | 60.8 ps at 7 pins (70.1 ps at 106 in power-1) | open |
+| Slew at FF | 0.32 ns | 0.32 ns | 0.3696 ns at 32 pins | open |
+| Utilization, fixed outline | 53.8% (release-1) | 54% within one point | 51.0% routed | missed: the gates removed 414 um2 of hold multiplexers, and the outline is fixed |
 
-Run power-1 (`runs/power_run1.rst`, layout picture `runs/tnr_power1.png`)
-built commit f79908f to detailed route with `ECO=0` and then ran the Vt
-recovery and one sign-off run. It ended SIGNOFF FAIL with 24 groups passed:
-hold in shift, slew on `scan_en` pins and clock-pin slew fail, as do the
-views and the record of release 1.0 that it was compared with. LVS, DRC,
-the RTL comparison, equivalence, the gate-level benches, mutants, the drop
-(2.42%) and the power goals passed. No clean run of release 1.1 has been
-made yet.
+Run power-2 (`runs/power_run2.rst`, layout picture `runs/tnr_power2.png`)
+is `make signoff JOBS=8 SIGNOFF_FLAGS=--record` on a clean clone of commit
+e5520cc. It ended SIGNOFF FAIL with 25 groups passed: setup at SS fails,
+clock-pin slew, slew and the views are open under `signoff/pending`. Its
+record is committed as `runs/signoff.csv`; the views in `views/` stay those
+of release 1.0, the last signed-off block. LVS, DRC, routing, the RTL
+comparison, equivalence, the gate-level benches, mutants, crossings, the
+drop (2.53%), hold and the power goals passed. Run power-1
+(`runs/power_run1.rst`) was a trial without the change stage.
 
-The planned utilization of the placed release 1.1 netlist is 51.2%, under
-the one-point band, and stands open in `signoff/pending`; the floorplan
-check reports it as open and still fails a design over the target.
+The utilization of release 1.1 is under the one-point band and stands open
+in `signoff/pending`; the floorplan check reports it as open and still
+fails a design over the target.
 
 Weaknesses of the release 1.1 work so far:
-- The power figures come from a trial without the change stage; the
-  change stage adds hold and slew buffers, and its route moves the wires.
+- Setup met in the change stage's own sessions and was lost in its route
+  (-20.7 ps after it, -23.8 ps at sign-off); no repair runs on the routed
+  wires after that route.
 - Three mutants survive the locked bench, one of them new: `busy` stuck at
   1 in a gate enable of `u_coord.u_setup`, which only widens the enable.
-  Dropping the reset term from several gate enables changes no output in
-  the locked runs, because a stripe start clears those registers first, so
-  the bench would not catch it.
+  That mutant is sequentially equivalent (`step` reaches 18 only while
+  `busy`), so it changes no gate duty either; no proof of that is
+  committed. A dropped reset term in a gate enable, which the bench cannot
+  see, is caught by `make check-gate-enables`, and a widened enable by
+  `make check-gate-duty`.
 - The gate feeds, one `BUFx4f` for each of 272 gates, are now the largest
   part of the clock network (1.43 mW).
 - Four registers in `tnr_coord_mac` and `tnr_gyro_multiply` carry a `keep`
   attribute that the synthesis script's handling of the gate ports has
   made unnecessary.
-- Run power-1's routed block has 106 clock pins over 60 ps at TT; the
-  tree's sizing for slew is in the flow and was judged only at the tree
-  stage (trial v7), where SRAM clock pins still read over the limit on
-  the placement estimate.
+- The locked workload run prints 1,747 fill cycles under Verilator 5.046,
+  which CI uses, and 1,758 under the Verilator 5.032 that the machine
+  also has; the gate duties are equal under both. The cause is not yet
+  found, and the lockstep comparison was run under 5.046 only.
 
 ### Release 1.0
 
@@ -190,7 +195,8 @@ Nothing else is installed; `.ci/run` installs `make` and `bc` where missing.
 | `make test` | the CI test: model self-test, cases, Vt report self-test, bench, coverage and mutants, lockstep comparison with release 1.0 and its negative case, flow through placement, early sign-off, floorplan check and its negative test |
 | `make lockstep` | the release 1.0 RTL beside the current RTL under the locked bench, every output compared in every cycle (`lockstep-negative`: a changed register must be caught) |
 | `make clock-gates` | the gates of the synthesized netlist with their flops and enable duties over the power window |
-| `make check-gate-enables` | no gate of the synthesized netlist is enabled from the flops that it clocks (`-negative`: a bad netlist must fail) |
+| `make check-gate-enables` | no gate of the synthesized netlist is enabled from the flops that it clocks, and every gate that serves reset flops opens in reset (`-negative`: three bad netlists must fail) |
+| `make check-gate-duty` | the enabled cycles of every gate over the power window against `tests/gate_duty_reference.txt` (`-negative`: a widened enable must fail) |
 | `make bench` | the testbench on the RTL with Verilator, with the latency assertion; `tests/run_bench.sh --radius 2` (or 3) runs it at other search radii |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, the engineering change on the routed database (off with `ECO=0`), Vt recovery (off with `VT=0`), fill, GDS and SPEF |
