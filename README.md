@@ -86,10 +86,17 @@ Weaknesses of the release 1.1 work so far:
 - Four registers in `tnr_coord_mac` and `tnr_gyro_multiply` carry a `keep`
   attribute that the synthesis script's handling of the gate ports has
   made unnecessary.
-- The locked workload run prints 1,747 fill cycles under Verilator 5.046,
-  which CI uses, and 1,758 under the Verilator 5.032 that the machine
-  also has; the gate duties are equal under both. The cause is not yet
-  found, and the lockstep comparison was run under 5.046 only.
+- The locked testbench is valid under Verilator 5.046 only, which CI uses.
+  Under the machine's Verilator 5.032 the fill figure reads 1,758 for both
+  release 1.0 and 1.1 RTL (two bench processes woken by one `pclk` edge run
+  in another order, which moves the start of the count by 11 cycles), and
+  five runs of the current RTL fail, because the bench's APB driver
+  assigns with `<=` inside an initial process, which Verilator executes as
+  blocking (its INITIALDLY warning), so `apb_psel` changes at the `pclk`
+  edge itself and the gate of `u_regs.u_apb` never sees its enable in the
+  low phase. A real APB master drives after clock-to-output delay, so the
+  design is not affected. The bench scripts do not yet check the
+  Verilator version.
 
 ### Release 1.0
 
