@@ -139,6 +139,15 @@ module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, in
 endmodule
 EOF
 
+# The bench's figures hold under this Verilator release only: 5.032 orders
+# two processes on one pclk edge differently and moves the fill count.
+verilator_release=5.046
+found=$(verilator --version 2>/dev/null | awk '{print $2}')
+if [ "$found" != "$verilator_release" ]; then
+  echo "the bench needs Verilator $verilator_release, found ${found:-none}"
+  exit 1
+fi
+
 echo "building in $build"
 build_start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \

@@ -73,6 +73,15 @@ EOF
 
 # The latency assertion is bound into the RTL, which the sign-off bench may
 # not do, so it is compiled here alone.
+# The bench's figures hold under this Verilator release only: 5.032 orders
+# two processes on one pclk edge differently and moves the fill count.
+verilator_release=5.046
+found=$(verilator --version 2>/dev/null | awk '{print $2}')
+if [ "$found" != "$verilator_release" ]; then
+  echo "the bench needs Verilator $verilator_release, found ${found:-none}"
+  exit 1
+fi
+
 echo "building in $build"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --top-module tnr_tb -Mdir "$build/obj" -o tnr_tb \
