@@ -69,7 +69,8 @@ early: views place
 	$(SIGNOFF) run $(CONFIG) --early $(TNR_BUILD)/place.odb -j $(JOBS)
 
 test: model-test cases-check vt-selftest function lockstep lockstep-negative early check-floorplan check-floorplan-negative \
-      check-gate-enables check-gate-enables-negative check-gate-duty check-gate-duty-negative
+      check-gate-enables check-gate-enables-negative check-gate-duty check-gate-duty-negative \
+      prove-setup-idle prove-setup-idle-negative
 
 # Feed points of the drop analysis, from the final database's M9 straps
 $(TNR_BUILD)/power_sources.toml: scripts/power_sources.py $(TNR_BUILD)/final/tnr.odb

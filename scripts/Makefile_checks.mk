@@ -83,3 +83,33 @@ check-gate-duty-negative:
 
 gate-duty-reference:
 	$(TNR_PYTHON) scripts/check_gate_duty.py --update --out $(CHECKS_BUILD)/gate_duty_reference
+
+# --------------------------------------------------------------------------
+# Row set-up idle step proof
+# --------------------------------------------------------------------------
+SBY                 ?= sby
+FORMAL_BUILD        ?= build/formal
+SETUP_IDLE_FILES    := rtl/tnr_clock_gate.sv rtl/tnr_coord_mac.sv rtl/tnr_coord_setup.sv \
+                       formal/kit_cells.sv formal/tnr_coord_setup_idle.sv formal/tnr_coord_setup_idle.sby
+SETUP_IDLE_NEGATIVE := $(FORMAL_BUILD)/setup_idle_negative
+
+.PHONY: prove-setup-idle prove-setup-idle-negative
+prove-setup-idle:
+	@mkdir -p $(FORMAL_BUILD)
+	$(SBY) -f -d $(FORMAL_BUILD)/setup_idle formal/tnr_coord_setup_idle.sby
+	test -f $(FORMAL_BUILD)/setup_idle/PASS
+
+# The copy ends its set-up at step 17 and so parks at step 18 with busy low.
+# Only an assertion failure counts, because an error also keeps sby from PASS.
+prove-setup-idle-negative:
+	rm -rf $(SETUP_IDLE_NEGATIVE) && mkdir -p $(SETUP_IDLE_NEGATIVE)
+	cp --parents $(SETUP_IDLE_FILES) $(SETUP_IDLE_NEGATIVE)
+	sed -i "s/STEP_LAST = 6'd45;/STEP_LAST = 6'd17;/" $(SETUP_IDLE_NEGATIVE)/rtl/tnr_coord_setup.sv
+	grep -q "STEP_LAST = 6'd17;" $(SETUP_IDLE_NEGATIVE)/rtl/tnr_coord_setup.sv
+	status=0; \
+	cd $(SETUP_IDLE_NEGATIVE) && $(SBY) -f -d run formal/tnr_coord_setup_idle.sby > sby.log 2>&1 || status=$$?; \
+	grep "Assert failed\|summary:\|DONE" sby.log; \
+	if [ $$status -ne 2 ] || [ ! -f run/FAIL ]; then \
+	  echo "prove-setup-idle-negative: the broken copy was not refuted (sby exit $$status)"; \
+	  exit 1; \
+	fi
