@@ -1174,7 +1174,23 @@ every moved cell on such a path, loading one of its nets, driving a side
 input of one of its cells or sharing a clock leaf with one of its flops
 returns. Every delay is computed again from the extraction after each
 round, because incremental updates over thousands of swaps left stale
-slacks in a trial. Gates, latches and clock cells keep their class.
+slacks in a trial. Gates, latches and clock cells never move up.
+
+Ahead of the recovery, the ``func`` session repairs on the final wires
+what the route after the change stage can move. The driver of every net
+with a clock pin over 57 ps at the typical corner moves to SLVT, and the
+driver of every net with a pin over 310 ps at the fast corner moves one
+class down, in at most two rounds. These are the only clock cells that
+the stage changes, and the clock plan's 60 ps and the fast corner's
+0.32 ns are met with a few percent to spare for sign-off's timer. Then,
+in up to four rounds, every cell on a path under the setup margin at the
+slow corner moves one class down (RVT to LVT, LVT to SLVT), the flop that
+launches the path included. A moved cell whose hold, or the hold of the
+cells that it drives, falls under the floor returns. Cells moved down
+take no part in the recovery, and the recovery's bound for setup is the
+worst slack after this repair. The route after the change stage took
+setup from its sessions' 0 ps to -20.7 ps in run power-2, so without
+this repair the stage could only hold the miss.
 
 The floor of 8 ps is the 6 ps of the hold target plus 2 ps between the
 stage's timer and sign-off's on the same extraction, and the setup margin

@@ -134,6 +134,15 @@ proc higher_master {name} {
     return $master
 }
 
+# The next class down, or "" for SLVT and cells outside the three classes
+proc lower_master {name} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base suffix]} { return "" }
+    set next [dict get {R L L SL} $suffix]
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+    if {$master eq "NULL"} { return "" }
+    return $master
+}
+
 # Footprint and pin shapes of two masters are the same
 proc same_footprint {first second} {
     if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} { return 0 }
@@ -264,7 +273,229 @@ proc worst_slack {scene kind} {
 
 set start_setup [worst_slack slow max]
 set start_hold  [worst_slack fast min]
-set setup_bound [expr {min($start_setup, $vt_setup_margin_ps)}]
+
+# --------------------------------------------------------------------------
+# Slew repair by lower classes, func session
+# --------------------------------------------------------------------------
+# Slew is read on the final wires only here. The driver of each net with a
+# clock pin over the clock target at the typical corner moves to SLVT, and
+# the driver of each net with a pin over the slew target at the fast corner
+# moves one class down. The targets keep a little room for sign-off's own
+# timer.
+proc slew_violators {scene} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -verbose -scenes $scene
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach {-> pin} [regexp -all -inline -line {^Pin (\S+) [\^v] \(corner} $text] {
+        dict set pins $pin 1
+    }
+    dict keys $pins
+}
+
+# Clock drivers with a pin on their output net over the clock target at
+# the typical corner. The report's limit check does not cover clock pins
+# here, so each pin's slew is read.
+proc clock_slew_drivers {} {
+    set drivers {}
+    foreach name [dict keys $::clocks] {
+        set inst [$::block findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {![$other isInputSignal]} continue
+                set pin [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+                if {$pin eq "NULL" || $pin eq ""} continue
+                sta::redirect_string_begin
+                report_slews -scenes typical -digits 2 $pin
+                set text [sta::redirect_string_end]
+                foreach {-> slew} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] {
+                    if {$slew > $::vt_clock_slew_target_ps} { dict set drivers $name 1 }
+                }
+            }
+        }
+    }
+    dict keys $drivers
+}
+
+proc pin_driver {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} { return "" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} { return "" }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return ""
+}
+
+proc slvt_master {name} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base suffix]} { return "" }
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$master eq "NULL"} { return "" }
+    return $master
+}
+
+# Worst hold over a cell and the cells on its output nets, whose clock
+# arrives earlier when the cell is a clock driver
+proc fanout_hold {inst} {
+    set hold [lindex [cell_slack [$inst getName]] 1]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] eq $inst} continue
+            set hold [expr {min($hold, [lindex [cell_slack [[$other getInst] getName]] 1])}]
+        }
+    }
+    return $hold
+}
+
+# Targets on the final wires: the clock pins' 60 ps at the typical corner
+# and the fast corner's 0.32 ns on every pin, each less a few percent for
+# sign-off's own timer
+set vt_clock_slew_target_ps 57
+set vt_slew_target_ps       310
+
+set slew_moves {}
+set clock_moves {}
+set slew_back {}
+set slew_pins_left 0
+set clock_pins_left 0
+if {$mode eq "func"} {
+    set_max_transition $vt_slew_target_ps [current_design]
+    for {set round 0} {$round < 2} {incr round} {
+        set moves 0
+        set hold_before {}
+        set candidates [lmap name [clock_slew_drivers] { $block findInst $name }]
+        foreach pin_name [slew_violators fast] { lappend candidates [pin_driver $pin_name] }
+        set chosen {}
+        foreach driver $candidates {
+            if {$driver eq "" || [[$driver getMaster] getType] ne "CORE"} continue
+            set name [$driver getName]
+            set clock [dict exists $clocks $name]
+            if {!$clock && [fixed_class [$driver getMaster]]} continue
+            set master [expr {$clock ? [slvt_master [[$driver getMaster] getName]] : [lower_master [[$driver getMaster] getName]]}]
+            if {$master eq ""} continue
+            if {[dict exists $slew_moves $name] || [dict exists $clock_moves $name] || [dict exists $slew_back $name]} continue
+            dict set chosen $name $master
+        }
+        dict for {name master} $chosen {
+            dict set hold_before $name [fanout_hold [$block findInst $name]]
+        }
+        dict for {name master} $chosen {
+            set driver [$block findInst $name]
+            dict set [expr {[dict exists $clocks $name] ? "clock_moves" : "slew_moves"}] $name [[$driver getMaster] getName]
+            swap $driver $master
+            incr moves
+        }
+        refresh_timing
+        if {!$moves} break
+
+        # A faster driver, or an earlier clock, that takes hold under the
+        # floor returns
+        while 1 {
+            set back {}
+            dict for {name hold} $hold_before {
+                if {![dict exists $slew_moves $name] && ![dict exists $clock_moves $name]} continue
+                set now [fanout_hold [$block findInst $name]]
+                if {$now < $vt_hold_floor_ps && $now < $hold - 0.5} { lappend back $name }
+            }
+            if {![llength $back]} break
+            foreach name $back {
+                set old [expr {[dict exists $slew_moves $name] ? [dict get $slew_moves $name] : [dict get $clock_moves $name]}]
+                swap [$block findInst $name] [[ord::get_db] findMaster $old]
+                dict unset slew_moves $name
+                dict unset clock_moves $name
+                dict set slew_back $name 1
+            }
+            refresh_timing
+        }
+    }
+    set clock_pins_left [llength [clock_slew_drivers]]
+    foreach pin_name [slew_violators fast] {
+        set driver [pin_driver $pin_name]
+        if {$driver eq "" || ![dict exists $clocks [$driver getName]]} { incr slew_pins_left }
+    }
+    puts [format "vt_recovery: slew, %d clock drivers to SLVT, %d drivers one class down, %d taken back for hold, %d clock drivers and %d data pins still over target" \
+        [dict size $clock_moves] [dict size $slew_moves] [dict size $slew_back] $clock_pins_left $slew_pins_left]
+}
+
+# --------------------------------------------------------------------------
+# Setup repair by lower classes, func session
+# --------------------------------------------------------------------------
+# Setup can fall in the route that follows the change stage (run power-2:
+# met in its sessions, -20.7 ps after its route). Each cell on a path under
+# the setup margin at the slow corner moves one class down, the flop that
+# launches it included, and a moved cell that now lies under the hold floor
+# returns. The wires stay as routed. Cells moved down take no part in the
+# recovery that follows.
+# Two rounds take a cell from RVT to SLVT, and two more serve the paths
+# that the first moves bring under the margin.
+set vt_setup_rounds 4
+
+set lowered {}
+set lowered_back 0
+set locked {}
+set original {}
+dict for {name old} [dict merge $slew_moves $clock_moves] {
+    dict set original $name $old
+    dict set locked $name 1
+}
+foreach name [dict keys $slew_back] { dict set locked $name 1 }
+if {$mode eq "func"} {
+    for {set round 0} {$round < $vt_setup_rounds} {incr round} {
+        # The paths are walked before any slack is read, because reading one
+        # updates the timer and leaves the other paths stale.
+        set chosen {}
+        set hold_before {}
+        foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $vt_setup_margin_ps \
+                         -group_path_count 1000 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm eq "NULL" || $iterm eq ""} continue
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                if {[dict exists $clocks $name] || [dict exists $locked $name] || [dict exists $chosen $name]} continue
+                if {[[$inst getMaster] getType] ne "CORE" || [fixed_class [$inst getMaster]]} continue
+                set master [lower_master [[$inst getMaster] getName]]
+                if {$master eq ""} continue
+                dict set chosen $name $master
+            }
+        }
+        foreach name [dict keys $chosen] {
+            dict set hold_before $name [lindex [cell_slack $name] 1]
+        }
+        if {![dict size $chosen]} break
+        dict for {name master} $chosen {
+            set inst [$block findInst $name]
+            if {![dict exists $original $name]} { dict set original $name [[$inst getMaster] getName] }
+            dict set lowered $name [[$inst getMaster] getName]
+            swap $inst $master
+        }
+        refresh_timing
+        while 1 {
+            set back {}
+            dict for {name master} $chosen {
+                if {![dict exists $lowered $name]} continue
+                set hold [lindex [cell_slack $name] 1]
+                if {$hold < $vt_hold_floor_ps && $hold < [dict get $hold_before $name] - 0.5} { lappend back $name }
+            }
+            if {![llength $back]} break
+            foreach name $back {
+                swap [$block findInst $name] [[ord::get_db] findMaster [dict get $lowered $name]]
+                dict unset lowered $name
+                dict set locked $name 1
+                incr lowered_back
+            }
+            refresh_timing
+        }
+        puts [format "vt_recovery: setup round %d, %5d cells moved down, %4d taken back, worst setup %.1f ps, hold %.1f ps" \
+            $round [dict size $chosen] $lowered_back [worst_slack slow max] [worst_slack fast min]]
+    }
+    dict for {name old} $lowered { dict set locked $name 1 }
+}
+set repaired_setup [worst_slack slow max]
+set setup_bound [expr {min($repaired_setup, $vt_setup_margin_ps)}]
 set hold_bound  [expr {min($start_hold, [worst_slack typical min], $vt_hold_floor_ps)}]
 
 # --------------------------------------------------------------------------
@@ -275,8 +506,6 @@ set hold_bound  [expr {min($start_hold, [worst_slack typical min], $vt_hold_floo
 # under the setup margin or the hold floor, until none does. A cell taken
 # back is not tried again. The guard falls from pass to pass.
 set swapped {}
-set locked {}
-set original {}
 if {$mode eq "func"} {
     foreach guard $vt_recovery_guards_ps {
         # Slacks are all read before the first swap, because each swap
@@ -431,6 +660,13 @@ set summary [open $report_dir/vt_${mode}.txt w]
 puts $summary [format "%-36s %10s" mode $mode]
 puts $summary [format "%-36s %10.1f ps" "setup margin" $vt_setup_margin_ps]
 puts $summary [format "%-36s %10.1f ps" "hold floor" $vt_hold_floor_ps]
+puts $summary [format "%-36s %10d" "clock drivers moved to SLVT" [dict size $clock_moves]]
+puts $summary [format "%-36s %10d" "clock drivers over target left" $clock_pins_left]
+puts $summary [format "%-36s %10d" "drivers moved down for slew" [dict size $slew_moves]]
+puts $summary [format "%-36s %10d" "pins over slew target left" $slew_pins_left]
+puts $summary [format "%-36s %10d" "cells moved to a lower class" [dict size $lowered]]
+puts $summary [format "%-36s %10d" "lower moves taken back for hold" $lowered_back]
+puts $summary [format "%-36s %10.1f ps" "worst setup after lower moves" $repaired_setup]
 puts $summary [format "%-36s %10d" "cells moved to a higher class" [dict size $swapped]]
 puts $summary [format "%-36s %10d" "swaps taken back in this mode" $taken_back]
 puts $summary [format "%-36s %10d" "master pairs compared" [dict size $checked]]
