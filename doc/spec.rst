@@ -981,8 +981,12 @@ open. Two steps therefore follow the builder. A gate with 24 registers or
 fewer drives them itself, and its subtree is removed (161 of the 273 gates
 of the release 1.1 netlist). Every remaining leaf takes the smallest of
 ``BUFx4f``, ``BUFx6f`` and ``BUFx12f`` that keeps the clock slew at its
-registers within 60 ps at the slow corner, which is ``BUFx4f`` for nearly
-all of them. The inner buffers of the gates' subtrees keep the builder's
+registers within 50 ps at the slow corner on the placement estimate, which
+is ``BUFx4f`` for nearly all of them. The 10 ps under the 60 ps limit are
+for the routed wires, which a target of 60 ps left at up to 70.1 ps at TT
+on 106 pins (run power-1). On the final wires, the Vt stage moves the
+driver of any clock pin still over 57 ps at TT to SLVT (section 12.3), the
+only clock cells that are SLVT. The inner buffers of the gates' subtrees keep the builder's
 size: sized down as well on the placement of release 1.0, they saved a
 further 0.7 mW with every gate open but spread the register arrivals 35.7
 ps about their mean. The gates are then fed as described below.
@@ -1421,6 +1425,18 @@ wider than needed changes no output, so the testbench cannot see it and
 only the power shows it. The negative target widens the step compare of
 ``u_coord.u_setup.u_gate_row_du1`` in a copy of the RTL (2,032 enabled
 cycles become 124,171) and must see the check fail.
+
+One mutant of the enables survives the testbench: ``busy`` held at 1 in
+the enable of ``u_coord.u_setup.u_gate_row_du1``, which is ``busy && step
+== 18``. A k-induction proof in SymbiYosys (Yices, depth 100, with the
+gated clocks and the gate latch modelled exactly) shows that the term is
+redundant. With ``rst`` asserted at the first clock edge and every other
+input free, ``step`` is 0 or 46 whenever ``busy`` is low, and the gate's
+enable equals ``step == 18`` in every later cycle. The proof runs on the
+RTL with a latch model of the kit's clock gate, and does not cover the
+cycle before the first reset edge or states loaded through the scan
+chains. Its negative target ends the set-up at step 17 in a copy of the
+RTL, so that the unit idles at step 18, and must see a counterexample.
 
 13.4 Lockstep comparison with release 1.0
 -----------------------------------------

@@ -75,12 +75,18 @@ Weaknesses of the release 1.1 work so far:
   (-20.7 ps after it, -23.8 ps at sign-off); no repair runs on the routed
   wires after that route.
 - Three mutants survive the locked bench, one of them new: `busy` stuck at
-  1 in a gate enable of `u_coord.u_setup`, which only widens the enable.
-  That mutant is sequentially equivalent (`step` reaches 18 only while
-  `busy`), so it changes no gate duty either; no proof of that is
-  committed. A dropped reset term in a gate enable, which the bench cannot
-  see, is caught by `make check-gate-enables`, and a widened enable by
-  `make check-gate-duty`.
+  1 in the `row_du1` gate enable of `u_coord.u_setup`. `make
+  prove-setup-idle` proves it equivalent after reset: with `rst` asserted
+  at the first edge and every other input free, `step` is 0 or 46 whenever
+  `busy` is low, and the enable equals `step == 18` (k-induction in
+  SymbiYosys with Yices, depth 100, about 4 s, gated clocks modelled
+  exactly). The proof is on the RTL with a latch model of the kit's clock
+  gate, not on the netlist, and covers neither the cycle before the first
+  reset edge nor states loaded through the scan chains. Sign-off still
+  counts the mutant as a survivor, because its own proof does not decide
+  it. A dropped reset term in a gate enable, which the bench cannot see,
+  is caught by `make check-gate-enables`, and a widened enable by `make
+  check-gate-duty`.
 - The gate feeds, one `BUFx4f` for each of 272 gates, are now the largest
   part of the clock network (1.43 mW).
 - Four registers in `tnr_coord_mac` and `tnr_gyro_multiply` carry a `keep`
@@ -95,8 +101,9 @@ Weaknesses of the release 1.1 work so far:
   blocking (its INITIALDLY warning), so `apb_psel` changes at the `pclk`
   edge itself and the gate of `u_regs.u_apb` never sees its enable in the
   low phase. A real APB master drives after clock-to-output delay, so the
-  design is not affected. The bench scripts do not yet check the
-  Verilator version.
+  design is not affected. `tests/run_bench.sh` and `tests/lockstep.sh`
+  stop unless Verilator is 5.046; sign-off builds its own bench with the
+  Verilator on the path.
 
 ### Release 1.0
 
@@ -192,18 +199,21 @@ the drop.
 The project needs the machine's `signoff` command, which is its sign-off:
 only its verdict SIGNOFF PASS counts as signed off. It also uses Yosys (with
 `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and
-Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+Python 3, SymbiYosys (`sby`) with Yices, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. The bench scripts stop unless
+Verilator is 5.046.
 Nothing else is installed; `.ci/run` installs `make` and `bc` where missing.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model self-test, cases, Vt report self-test, bench, coverage and mutants, lockstep comparison with release 1.0 and its negative case, flow through placement, early sign-off, floorplan check and its negative test |
+| `make test` | the CI test: model self-test, cases, Vt report self-test, bench, coverage and mutants, lockstep comparison with release 1.0 and its negative case, flow through placement, early sign-off, floorplan check, the gate checks and the set-up idle proof, each with its negative case |
 | `make lockstep` | the release 1.0 RTL beside the current RTL under the locked bench, every output compared in every cycle (`lockstep-negative`: a changed register must be caught) |
 | `make clock-gates` | the gates of the synthesized netlist with their flops and enable duties over the power window |
 | `make check-gate-enables` | no gate of the synthesized netlist is enabled from the flops that it clocks, and every gate that serves reset flops opens in reset (`-negative`: three bad netlists must fail) |
 | `make check-gate-duty` | the enabled cycles of every gate over the power window against `tests/gate_duty_reference.txt` (`-negative`: a widened enable must fail) |
+| `make prove-setup-idle` | k-induction proof that the row set-up idles only at step 0 or 46, so the `busy` term of the `row_du1` gate enable is redundant (`-negative`: a set-up that ends at step 17 must be refuted) |
 | `make bench` | the testbench on the RTL with Verilator, with the latency assertion; `tests/run_bench.sh --radius 2` (or 3) runs it at other search radii |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make finish` | clock tree, routing, the engineering change on the routed database (off with `ECO=0`), Vt recovery (off with `VT=0`), fill, GDS and SPEF |
