@@ -287,10 +287,10 @@ P1     high      Control registers give their reset          The synchronized re
                  decoded from registers behind its own                                                   and ``make
                  gate can stay unknown after power-up.                                                   check-gate-enables``
 P2     high      Release 1.0 repaired hold to 5 ps in the    The change stage repairs hold to 10 ps.     Sign-off goal ``hold_slack_ns``
-                 change stage and signed off at 3.8 ps. A    The Vt recovery stage has a setup margin    of at least 6 ps (not yet met
-                 chip that times the block flat can read     of 10 ps and a hold floor of 8 ps, checks   on a full run)
+                 change stage and signed off at 3.8 ps. A    The Vt recovery stage has a setup margin    of at least 6 ps, met at
+                 chip that times the block flat can read     of 10 ps and a hold floor of 8 ps, checks   +9.2 ps in run power-3
                  hold 4 to 6 ps worse, and a Vt stage run    both modes at SS, TT and FF on the
-                 with the change stage's margins would       extraction, and leaves clock cells alone.
+                 with the change stage's margins would       extraction, and moves no clock cell up.
                  push setup to zero.
 P3     high      Nested gates would be fed by the gate       One level of gating: every gate takes the   Synthesis gate report
                  feed scripts as if their clock pins were    free clock, each unit's idle term is        (``make clock-gates``) and the

@@ -1194,7 +1194,11 @@ cells that it drives, falls under the floor returns. Cells moved down
 take no part in the recovery, and the recovery's bound for setup is the
 worst slack after this repair. The route after the change stage took
 setup from its sessions' 0 ps to -20.7 ps in run power-2, so without
-this repair the stage could only hold the miss.
+this repair the stage could only hold the miss. In run power-3 it moved
+11 clock drivers to SLVT and 40 path cells one class down, and sign-off
+read +10.5 ps of setup and 59.1 ps of clock-pin slew. A driver moved for
+data slew did not help the one net left over 0.32 ns, whose slew comes
+from its wire.
 
 The floor of 8 ps is the 6 ps of the hold target plus 2 ps between the
 stage's timer and sign-off's on the same extraction, and the setup margin

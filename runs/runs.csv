@@ -73,3 +73,6 @@ power-1,a318efe,final,0.0,0.0,0.0,,,8130.7,51579
 power-2,e5520cc,route,0.0,0.0,0.0,,0,8146.6,51763
 power-2,e5520cc,eco_route,-20.7,-86.5,0.0,,0,8232.5,52604
 power-2,e5520cc,final,-23.8,-193.6,8.0,,0,8232.5,52604
+power-3,b52759b,route,0.0,0.0,0.0,,0,8146.6,51763
+power-3,b52759b,eco_route,-20.7,-86.5,0.0,,0,8232.5,52604
+power-3,7a83aed,final,10.5,0.0,9.2,,0,8232.5,52604

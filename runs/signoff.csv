@@ -7,11 +7,11 @@ tnr,core_area_um2,23714.6
 tnr,die_area_um2,25092.9
 tnr,excepted_endpoints,1580
 tnr,exceptions,18
-tnr,hold_slack_ns,0.008028
+tnr,hold_slack_ns,0.009227
 tnr,max_delays_ns,15.909
 tnr,period_ns,0.909
-tnr,power_mw,22.4868
-tnr,setup_slack_ns,-0.023841
+tnr,power_mw,22.5028
+tnr,setup_slack_ns,0.010505
 tnr,synth_cells,48879
 tnr,timed_endpoints,48204
 tnr,wire_length_um,295400

@@ -34,8 +34,9 @@ is not signed off, and no release 1.1 is named. Landed so far:
   passes (`make lockstep`, in CI, with its negative case).
 - The clock tree is LVT, with leaves sized to their loads and small gates
   driving their own flops; the change stage repairs hold to 10 ps; a Vt
-  recovery stage moves logic cells and flops up a class on the routed
-  database. The specification's clock plan (section 12.1) and section
+  stage on the routed database first repairs setup and clock-pin slew by
+  moving cells down a class, then moves logic cells and flops up a class
+  where their paths allow. The specification's clock plan (section 12.1) and section
   12.3 give the derivations.
 - `scripts/clock_power.tcl` splits sign-off's power by clock part, cell
   type and Vt class (`runs/power_baseline.rst`).
@@ -44,36 +45,51 @@ The release 1.1 targets stand as goals in `signoff/tnr.toml`. Their state
 is given in the following table; `runs/power_gates_tree.rst` and the run
 records hold the figures.
 
-| Figure | Release 1.0 (run power-base) | Release 1.1 target | Run power-2 | State |
+| Figure | Release 1.0 (run power-base) | Release 1.1 target | Run power-3 | State |
 |---|---|---|---|---|
-| Total power `power_mw` | 27.72 mW | at most 26.3 mW | 22.49 mW | met |
-| Clock network `clock_power_mw` | 8.10 mW | at most 6.8 mW | 5.20 mW | met |
-| Leakage `leakage_power_mw` | 0.181 mW | at most 0.075 mW | 0.040 mW | met |
-| Vt mix | SLVT 9.9%, RVT 63.7% | SLVT at most 28%, RVT at least 35% | SLVT 4.1%, RVT 88.7% | met |
-| Hold at FF, both modes | +3.8 ps (release-1) | at least +6 ps | +8.0 ps | met |
-| Setup at SS | +19.0 ps (release-1) | at least 0 at 909 ps with 27 ps of uncertainty | -23.8 ps on 15 endpoints from `u_pair.u_segment.read_slot[1]` | open: lost in the route after the change stage |
-| Clock-pin slew at TT | 60 ps limit | 60 ps | 60.8 ps at 7 pins (70.1 ps at 106 in power-1) | open |
-| Slew at FF | 0.32 ns | 0.32 ns | 0.3696 ns at 32 pins | open |
+| Total power `power_mw` | 27.72 mW | at most 26.3 mW | 22.50 mW | met |
+| Clock network `clock_power_mw` | 8.10 mW | at most 6.8 mW | 5.21 mW | met |
+| Leakage `leakage_power_mw` | 0.181 mW | at most 0.075 mW | 0.041 mW | met |
+| Vt mix | SLVT 9.9%, RVT 63.7% | SLVT at most 28%, RVT at least 35% | SLVT 4.2%, RVT 88.5% | met |
+| Hold at FF, both modes | +3.8 ps (release-1) | at least +6 ps | +9.2 ps | met |
+| Setup at SS | +19.0 ps (release-1) | at least 0 at 909 ps with 27 ps of uncertainty | +10.5 ps (-23.8 ps in power-2) | met |
+| Clock-pin slew at TT | 60 ps limit | 60 ps | 59.1 ps (60.8 ps at 7 pins in power-2) | met |
+| Slew at FF | 0.32 ns | 0.32 ns | 0.3728 ns at 32 pins, all on one net | open |
 | Utilization, fixed outline | 53.8% (release-1) | 54% within one point | 51.0% routed | missed: the gates removed 414 um2 of hold multiplexers, and the outline is fixed |
 
-Run power-2 (`runs/power_run2.rst`, layout picture `runs/tnr_power2.png`)
-is `make signoff JOBS=8 SIGNOFF_FLAGS=--record` on a clean clone of commit
-e5520cc. It ended SIGNOFF FAIL with 25 groups passed: setup at SS fails,
-clock-pin slew, slew and the views are open under `signoff/pending`. Its
-record is committed as `runs/signoff.csv`; the views in `views/` stay those
-of release 1.0, the last signed-off block. LVS, DRC, routing, the RTL
-comparison, equivalence, the gate-level benches, mutants, crossings, the
-drop (2.53%), hold and the power goals passed. Run power-1
-(`runs/power_run1.rst`) was a trial without the change stage.
+Run power-3 (`runs/power_run3.rst`, layout picture `runs/tnr_power3.png`)
+took a clean clone of commit b52759b through the change stage, then ran
+`make signoff JOBS=8 SIGNOFF_FLAGS=--record` from commit 7a83aed (the new
+Vt stage and everything after it; the stages before it have the same
+inputs) and took the record at commit 4d16cdc, which changes only
+`signoff/pending`. It ended SIGNOFF OPEN with 28 groups passed: slew on
+one net and the views are open under `signoff/pending`. Its record is
+committed as `runs/signoff.csv`; the views in `views/` stay those of
+release 1.0, the last signed-off block. Setup, hold, the clock-pin slew,
+LVS, DRC, routing, the RTL comparison, equivalence, the gate-level
+benches, mutants, crossings, the planted faults, the drop (2.56%) and the
+power goals passed. Run power-2 (`runs/power_run2.rst`) lost setup in the
+route after the change stage, and run power-1 (`runs/power_run1.rst`) was
+a trial without the change stage.
+
+The slew miss is one net, `net6225`: the change stage's slew buffer
+`load_slew6240` drives 87 loads over a 32 um box and was timed at its pin
+loads, because a net that the repair makes has no extracted wires. The Vt
+stage's move of its driver to LVT did not clear it, and a trial that
+split the net on the routed database and routed only the split nets was
+stopped when the router's first pass reached 936,393 markers. The next
+fix is in the change stage, whose new nets must be timed with estimated
+wires before its full route.
 
 The utilization of release 1.1 is under the one-point band and stands open
 in `signoff/pending`; the floorplan check reports it as open and still
 fails a design over the target.
 
 Weaknesses of the release 1.1 work so far:
-- Setup met in the change stage's own sessions and was lost in its route
-  (-20.7 ps after it, -23.8 ps at sign-off); no repair runs on the routed
-  wires after that route.
+- The route after the change stage still costs setup (-20.7 ps after it
+  in runs power-2 and power-3). The Vt stage wins it back by moving 40
+  cells down a class on the final wires, so the figure depends on
+  cells that can still move down.
 - Three mutants survive the locked bench, one of them new: `busy` stuck at
   1 in the `row_du1` gate enable of `u_coord.u_setup`. `make
   prove-setup-idle` proves it equivalent after reset: with `rst` asserted
