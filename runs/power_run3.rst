@@ -17,9 +17,10 @@ violation after the route, 52,604 cells and -20.7 ps of setup at SS after
 the change stage's route. The clone was then moved to commit 7a83aed, and
 ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` ran the new Vt stage, the
 finishing, the hand-off views and sign-off (19:47 to 20:25). The record
-was taken again at commit 4d16cdc, with the locked limits in place so that the lock group ran,
-which changes only ``signoff/pending``, with ``make signoff JOBS=8
-SIGNOFF_FLAGS=--record``. That last sign-off is the one recorded in
+was taken again with ``make signoff JOBS=8 SIGNOFF_FLAGS=--record`` at
+commit 4d16cdc, which changes only ``signoff/pending``, with the locked
+limits in place so that the lock group ran. That last sign-off is the one
+recorded in
 ``runs/signoff.csv``. One sign-off in between, started by a dry run of
 make whose flag reached the planted-fault commands, failed those faults
 and is not recorded.
