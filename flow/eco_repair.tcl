@@ -120,6 +120,51 @@ global_connect
 report_worst_slack -min
 report_worst_slack -max
 
+# The stage's timing report reads the extraction, so it is written here,
+# before the check below moves the session to estimates. That check adds
+# only buffers on new nets, which the change's summary counts.
+report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -digits 1 \
+    > $report_dir/eco_${mode}_paths.txt
+write_stage_report eco_$mode
+
+# --------------------------------------------------------------------------
+# Nets that the repair made, timed on their global routes
+# --------------------------------------------------------------------------
+# A net that the repair above made has no extraction, so it was taken at
+# its pin loads. In run power-3 one such net, behind a slew buffer of this
+# stage, reached 87 loads over a 32 um box, and its pins ended at up to
+# 0.373 ns at FF on the final route against the limit of 0.32. Each new
+# net now has its global route, and is timed on the estimate from it and
+# repaired again with the same margin. Every net that was there before the
+# session is held, so that only the new nets and their new buffers change.
+# The estimates read hold far from the extraction (func session of run
+# power-4: -29 ps against +10 ps), so nothing but slew and load is judged
+# on them.
+estimate_parasitics -global_routing
+set held {}
+set new_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[dict exists $nets_before [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    } else {
+        incr new_nets
+    }
+}
+set cells_before_check [llength [$block getInsts]]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion_new.rpt
+global_connect
+foreach net $held {
+    $net setDoNotTouch 0
+}
+set new_net_buffers [expr {[llength [$block getInsts]] - $cells_before_check}]
+puts "ECO $mode: $new_net_buffers buffers added on $new_nets new nets, timed on their global routes"
+
 # --------------------------------------------------------------------------
 # Wires of the touched nets
 # --------------------------------------------------------------------------
@@ -209,10 +254,9 @@ puts $summary [format "%-32s %8d" "cells changed" [llength $changed]]
 puts $summary [format "%-32s %8d" "nets of changed cells" $changed_nets]
 puts $summary [format "%-32s %8d" "nets touched with neighbours" [dict size $touched]]
 puts $summary [format "%-32s %8d" "touched nets without wires" $unwired]
+puts $summary [format "%-32s %8d" "new nets timed on global routes" $new_nets]
+puts $summary [format "%-32s %8d" "buffers added on them" $new_net_buffers]
 close $summary
 puts "ECO $mode: $added cells added, [dict size $touched] nets touched, $unwired without wires"
 
-report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -digits 1 \
-    > $report_dir/eco_${mode}_paths.txt
-write_stage_report eco_$mode
 write_db $build_dir/eco_$mode.odb
