@@ -1108,7 +1108,13 @@ M7. The route is taken in the following order:
    10 ps margin, first in ``func`` and then in ``shift``, where the paths
    between ``pclk`` and ``clk`` are timed against 23 ps of hold
    uncertainty. Only buffers and sizes change,
-   and the global routes of the touched nets are made again. The flow
+   and the global routes of the touched nets are made again. A net that
+   the repair makes has no extraction and is taken at its pin loads, so
+   each session then times its new nets on the estimate from their global
+   routes and repairs them again with the same margin, with every older
+   net held. In run power-3, without this check, one new net behind a
+   slew buffer of the change drove 87 loads over a 32 um box and ended at
+   0.373 ns at FF. The flow
    cannot time shift mode with the scan enable held at 1, because OpenSTA
    passes no clock edge through a clock gate whose test enable is held.
    With it free, both the scan and the data inputs are timed, which covers

@@ -137,9 +137,9 @@ write_stage_report eco_$mode
 # net now has its global route, and is timed on the estimate from it and
 # repaired again with the same margin. Every net that was there before the
 # session is held, so that only the new nets and their new buffers change.
-# The estimates read hold far from the extraction (func session of run
-# power-4: -29 ps against +10 ps), so nothing but slew and load is judged
-# on them.
+# The estimates read hold far from the extraction (a trial of this check
+# on run power-3's routed database read -29 ps on them against +10 ps on
+# the extraction), so nothing but slew and load is judged on them.
 estimate_parasitics -global_routing
 set held {}
 set new_nets 0
