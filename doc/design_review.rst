@@ -288,7 +288,7 @@ P1     high      Control registers give their reset          The synchronized re
                  gate can stay unknown after power-up.                                                   check-gate-enables``
 P2     high      Release 1.0 repaired hold to 5 ps in the    The change stage repairs hold to 10 ps.     Sign-off goal ``hold_slack_ns``
                  change stage and signed off at 3.8 ps. A    The Vt recovery stage has a setup margin    of at least 6 ps, met at
-                 chip that times the block flat can read     of 10 ps and a hold floor of 8 ps, checks   +9.2 ps in run power-3
+                 chip that times the block flat can read     of 10 ps and a hold floor of 8 ps, checks   +9.3 ps in run power-4
                  hold 4 to 6 ps worse, and a Vt stage run    both modes at SS, TT and FF on the
                  with the change stage's margins would       extraction, and moves no clock cell up.
                  push setup to zero.

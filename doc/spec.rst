@@ -1114,7 +1114,9 @@ M7. The route is taken in the following order:
    routes and repairs them again with the same margin, with every older
    net held. In run power-3, without this check, one new net behind a
    slew buffer of the change drove 87 loads over a 32 um box and ended at
-   0.373 ns at FF. The flow
+   0.373 ns at FF. In run power-4 the check added 3 buffers on 371 new
+   nets in ``func`` and none on 471 in ``shift``, and sign-off's worst
+   slew is 0.2611 ns at FF. The flow
    cannot time shift mode with the scan enable held at 1, because OpenSTA
    passes no clock edge through a clock gate whose test enable is held.
    With it free, both the scan and the data inputs are timed, which covers
@@ -1203,8 +1205,11 @@ setup from its sessions' 0 ps to -20.7 ps in run power-2, so without
 this repair the stage could only hold the miss. In run power-3 it moved
 11 clock drivers to SLVT and 40 path cells one class down, and sign-off
 read +10.5 ps of setup and 59.1 ps of clock-pin slew. A driver moved for
-data slew did not help the one net left over 0.32 ns, whose slew comes
-from its wire.
+data slew did not help the one net left over 0.32 ns, whose slew came
+from its wire; the change stage's check of its new nets closed it in run
+power-4, where the stage moved 10 clock drivers to SLVT and 4 path cells
+one class down, and sign-off read +10.5 ps of setup and 58.6 ps of
+clock-pin slew.
 
 The floor of 8 ps is the 6 ps of the hold target plus 2 ps between the
 stage's timer and sign-off's on the same extraction, and the setup margin

@@ -76,3 +76,5 @@ power-2,e5520cc,final,-23.8,-193.6,8.0,,0,8232.5,52604
 power-3,b52759b,route,0.0,0.0,0.0,,0,8146.6,51763
 power-3,b52759b,eco_route,-20.7,-86.5,0.0,,0,8232.5,52604
 power-3,7a83aed,final,10.5,0.0,9.2,,0,8232.5,52604
+power-4,9bde75c,eco_route,-24.0,-43.4,0.0,,0,8233.5,52608
+power-4,9bde75c,final,10.5,0.0,9.3,,0,8233.5,52608

@@ -45,51 +45,54 @@ The release 1.1 targets stand as goals in `signoff/tnr.toml`. Their state
 is given in the following table; `runs/power_gates_tree.rst` and the run
 records hold the figures.
 
-| Figure | Release 1.0 (run power-base) | Release 1.1 target | Run power-3 | State |
+| Figure | Release 1.0 (run power-base) | Release 1.1 target | Run power-4 | State |
 |---|---|---|---|---|
 | Total power `power_mw` | 27.72 mW | at most 26.3 mW | 22.50 mW | met |
 | Clock network `clock_power_mw` | 8.10 mW | at most 6.8 mW | 5.21 mW | met |
 | Leakage `leakage_power_mw` | 0.181 mW | at most 0.075 mW | 0.041 mW | met |
-| Vt mix | SLVT 9.9%, RVT 63.7% | SLVT at most 28%, RVT at least 35% | SLVT 4.2%, RVT 88.5% | met |
-| Hold at FF, both modes | +3.8 ps (release-1) | at least +6 ps | +9.2 ps | met |
-| Setup at SS | +19.0 ps (release-1) | at least 0 at 909 ps with 27 ps of uncertainty | +10.5 ps (-23.8 ps in power-2) | met |
-| Clock-pin slew at TT | 60 ps limit | 60 ps | 59.1 ps (60.8 ps at 7 pins in power-2) | met |
-| Slew at FF | 0.32 ns | 0.32 ns | 0.3728 ns at 32 pins, all on one net | open |
+| Vt mix | SLVT 9.9%, RVT 63.7% | SLVT at most 28%, RVT at least 35% | SLVT 4.2%, RVT 88.6% | met |
+| Hold at FF, both modes | +3.8 ps (release-1) | at least +6 ps | +9.3 ps | met |
+| Setup at SS | +19.0 ps (release-1) | at least 0 at 909 ps with 27 ps of uncertainty | +10.5 ps | met |
+| Clock-pin slew at TT | 60 ps limit | 60 ps | 58.6 ps | met |
+| Slew at FF | 0.32 ns | 0.32 ns | 0.2611 ns (0.3728 ns on one net in power-3) | met |
 | Utilization, fixed outline | 53.8% (release-1) | 54% within one point | 51.0% routed | missed: the gates removed 414 um2 of hold multiplexers, and the outline is fixed |
 
-Run power-3 (`runs/power_run3.rst`, layout picture `runs/tnr_power3.png`)
-took a clean clone of commit b52759b through the change stage, then ran
-`make signoff JOBS=8 SIGNOFF_FLAGS=--record` from commit 7a83aed (the new
-Vt stage and everything after it; the stages before it have the same
-inputs) and took the record at commit 4d16cdc, which changes only
-`signoff/pending`. It ended SIGNOFF OPEN with 28 groups passed: slew on
-one net and the views are open under `signoff/pending`. Its record is
-committed as `runs/signoff.csv`; the views in `views/` stay those of
-release 1.0, the last signed-off block. Setup, hold, the clock-pin slew,
-LVS, DRC, routing, the RTL comparison, equivalence, the gate-level
-benches, mutants, crossings, the planted faults, the drop (2.56%) and the
-power goals passed. Run power-2 (`runs/power_run2.rst`) lost setup in the
-route after the change stage, and run power-1 (`runs/power_run1.rst`) was
-a trial without the change stage.
+Run power-4 (`runs/power_run4.rst`, layout picture `runs/tnr_power4.png`)
+took the placement, clock tree and route of run power-3 (a clean clone of
+commit b52759b, whose inputs to those stages are unchanged since), ran
+every stage from the change stage on at commit 9bde75c, and took the
+record with `make signoff JOBS=8 SIGNOFF_FLAGS=--record` at commit
+3e09223, which adds the views and changes one comment of the flow. It
+ended **SIGNOFF PASS** with 30 groups passed, lock and rebuilt included,
+and the record is `runs/signoff.csv`. The views in `views/` are those of
+run power-4; release 1.0's stay at commit 7d4e1d8. Of the own checks,
+only the utilization is open, and it stands in `signoff/pending`, so no
+release run was made and release 1.1 is not named.
 
-The slew miss is one net, `net6225`: the change stage's slew buffer
-`load_slew6240` drives 87 loads over a 32 um box and was timed at its pin
-loads, because a net that the repair makes has no extracted wires. The Vt
-stage's move of its driver to LVT did not clear it, and a trial that
-split the net on the routed database and routed only the split nets was
-stopped when the router's first pass reached 936,393 markers. The next
-fix is in the change stage, whose new nets must be timed with estimated
-wires before its full route.
+The change stage closed the slew: it now times the nets that its own
+repair made on the estimate from their global routes, and repairs them
+again with every older net held. In run power-3 one such net, behind the
+change's slew buffer `load_slew6240`, had been timed at its pin loads and
+reached 0.3728 ns at FF; in run power-4 the check split it (3 buffers on
+371 new nets in `func`, none in `shift`) and the worst pin reads 0.2611
+ns.
 
 The utilization of release 1.1 is under the one-point band and stands open
 in `signoff/pending`; the floorplan check reports it as open and still
-fails a design over the target.
+fails a design over the target. With the outline fixed, the only ways
+back into the band are to pad the block or to undo the power recovery,
+and neither is done.
 
 Weaknesses of the release 1.1 work so far:
 - The route after the change stage still costs setup (-20.7 ps after it
-  in runs power-2 and power-3). The Vt stage wins it back by moving 40
-  cells down a class on the final wires, so the figure depends on
-  cells that can still move down.
+  in runs power-2 and power-3, -24.0 ps in power-4). The Vt stage wins it
+  back by moving cells down a class on the final wires (40 in power-3, 4
+  in power-4), so the figure depends on cells that can still move down.
+- The change stage judges its new nets on global-route estimates, which
+  read hold far from the extraction (-29 ps against +10 ps in a trial on
+  run power-3's database), so only slew and load are judged on them, and
+  their margin against the final route is the 30% taken from run
+  clean-4.
 - Three mutants survive the locked bench, one of them new: `busy` stuck at
   1 in the `row_du1` gate enable of `u_coord.u_setup`. `make
   prove-setup-idle` proves it equivalent after reset: with `rst` asserted
