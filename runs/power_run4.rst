@@ -153,7 +153,23 @@ SS, TT and FF were built one session a corner and committed in
 cells. At ``apb_prdata[0]`` the first entry of the clock-to-output table
 in ``func`` reads 506.8 ps at SS, 362.4 ps at TT and 281.0 ps at FF.
 
-7. Open
+7. Release Bars
+================
+
+``signoff run signoff/tnr.toml -j 4 --release`` on the same build at
+commit cfe574f, in a folder of its own (01:00 to 01:33), ended as follows.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tnr: 31 passed; not applicable: frozen, antenna, levels
+
+The sign-off command reads only its own rows of ``signoff/pending``, and
+the utilization row is one of the project's own checks, so the release
+bars pass. The project's rule still names no release while any row
+stands in ``signoff/pending``, so release 1.1 is not named.
+
+8. Open
 =======
 
 * Utilization 51.0%, a conflict with the fixed outline, not padded.

@@ -66,8 +66,11 @@ record with `make signoff JOBS=8 SIGNOFF_FLAGS=--record` at commit
 ended **SIGNOFF PASS** with 30 groups passed, lock and rebuilt included,
 and the record is `runs/signoff.csv`. The views in `views/` are those of
 run power-4; release 1.0's stay at commit 7d4e1d8. Of the own checks,
-only the utilization is open, and it stands in `signoff/pending`, so no
-release run was made and release 1.1 is not named.
+only the utilization is open, and it stands in `signoff/pending`. A
+sign-off with `--release` on the same build at commit cfe574f also ended
+SIGNOFF PASS (31 groups, the record compared), because the command reads
+only its own rows of `signoff/pending`; by the project's rule no release
+is named while a row stands there, so release 1.1 is not named.
 
 The change stage closed the slew: it now times the nets that its own
 repair made on the estimate from their global routes, and repairs them
