@@ -29,7 +29,8 @@ stage only, so no stage ran again. That sign-off is the one recorded in
 It ended **SIGNOFF PASS** with 30 groups passed (``frozen``, ``antenna``,
 ``levels`` and ``record`` not applicable; ``record`` was written, not
 compared). The own checks passed except the utilization, which stays
-open under its pending row, so no release run was made.
+open under its pending row. Section 7 gives a later sign-off with the
+release bars.
 
 2. Cause and Fix
 ================
