@@ -22,8 +22,9 @@ true ones, and the release notes carry the erratum (section 5).
 ### Release 1.1, power recovery: in progress on main
 
 Main now carries the work of release 1.1, which lowers the power without
-changing the function, the outline, the pins, the macros or any limit. It
-is not signed off, and no release 1.1 is named. Landed so far:
+changing the function, the outline, the pins, the macros or any limit.
+Its run power-4 ends SIGNOFF PASS, but the utilization target of the
+release stays open, so no release 1.1 is named. Landed so far:
 
 - The Vt report counts each cell's leakage once (`make vt-selftest` fails
   the old rule on a fixture).
@@ -33,7 +34,8 @@ is not signed off, and no release 1.1 is named. Landed so far:
   compares every output in every cycle of the eleven locked runs and
   passes (`make lockstep`, in CI, with its negative case).
 - The clock tree is LVT, with leaves sized to their loads and small gates
-  driving their own flops; the change stage repairs hold to 10 ps; a Vt
+  driving their own flops; the change stage repairs hold to 10 ps and
+  times the nets that its repair made on their global routes; a Vt
   stage on the routed database first repairs setup and clock-pin slew by
   moving cells down a class, then moves logic cells and flops up a class
   where their paths allow. The specification's clock plan (section 12.1) and section
