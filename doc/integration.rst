@@ -98,10 +98,11 @@ capture paths at the shift clock, and ``scan_en`` has setup and hold arcs.
 The Vt report gives the standard cells of the final database by Vt class,
 with their count, area and leakage at TT, and the total. Fill, decap and tap
 cells and the SRAM macros are not counted. The limits of the Vt mix are
-checked by ``make check-vt``. The Vt report of release 1.0 in ``views/``
-counts the leakage of every cell twice. Its leakage figures are to be read
-at half, as the Copper-TNR Release Notes, section 5, give them, and the
-chip's leakage budget should take the sign-off figure given there.
+checked by ``make check-vt``. The Vt report of release 1.0 (in ``views/``
+at commit 7d4e1d8) counts the leakage of every cell twice. Its leakage
+figures are to be read at half, as the Copper-TNR Release Notes, section
+5, give them, and the chip's leakage budget should take the sign-off
+figure given there. The report now in ``views/`` counts each cell once.
 
 The SRAM macros are the kit's fakeram abstracts, which have no layout and
 only a typical timing view. Every figure that rests on them is an estimate.
@@ -227,7 +228,12 @@ there.
 Figures that rest on the fakeram abstracts (the SRAM paths, the power and
 the drop) are estimates.
 
-The work of release 1.1 (power recovery) is under way and has not been
-signed off, so the views in ``views/`` remain those of release 1.0. Its
-first routed trial (run power-1) keeps the outline, the pins, the macros
-and the supply feed points, and reads 22.6 mW at TT against 27.7 mW.
+The work of release 1.1 (power recovery) keeps the outline, the pins, the
+macros and the supply feed points. Its run power-4 ended SIGNOFF PASS and
+reads 22.5 mW at TT against 27.7 mW, with hold at FF +9.3 ps in both
+modes, and the views in ``views/`` are now those of run power-4. Release
+1.1 is not named, because its utilization target stays open (51.0% of the
+free area against 54% within one point, with the outline fixed), so a
+chip that integrates a release takes the views of release 1.0 from commit
+7d4e1d8. Run power-4's views keep the ports and the abstract's pins of
+release 1.0.
