@@ -85,9 +85,6 @@ module tnr_coord_mac (
   logic        [37:0] partial_q;
   logic        [37:0] base_q;
   logic               first_q;
-  // Kept, so that synthesis names the flop after this register and not after
-  // the enable pin of the gate that it drives
-  (* keep *)
   logic               valid_q;
 
   always_ff @(posedge clk) begin

@@ -25,9 +25,6 @@ module tnr_gyro_multiply (
   logic        [15:0] base_1;
   logic        [3:0]  shift_1;
   logic        [3:0]  tag_1;
-  // The valid flags are kept, so that synthesis names each flop after its
-  // register and not after the enable pin of the gate that it drives
-  (* keep *)
   logic               valid_1;
 
   always_ff @(posedge clk) begin
@@ -61,7 +58,6 @@ module tnr_gyro_multiply (
   logic        [15:0] base_2;
   logic        [3:0]  shift_2;
   logic        [3:0]  tag_2;
-  (* keep *)
   logic               valid_2;
 
   always_ff @(posedge clk) begin
@@ -93,7 +89,6 @@ module tnr_gyro_multiply (
   logic        [15:0] base_3;
   logic        [3:0]  shift_3;
   logic        [3:0]  tag_3;
-  (* keep *)
   logic               valid_3;
 
   always_ff @(posedge clk) begin

@@ -113,9 +113,6 @@ Weaknesses of the release 1.1 work so far:
   check-gate-duty`.
 - The gate feeds, one `BUFx4f` for each of 272 gates, are now the largest
   part of the clock network (1.43 mW).
-- Four registers in `tnr_coord_mac` and `tnr_gyro_multiply` carry a `keep`
-  attribute that the synthesis script's handling of the gate ports has
-  made unnecessary.
 - The locked testbench is valid under Verilator 5.046 only, which CI uses.
   Under the machine's Verilator 5.032 the fill figure reads 1,758 for both
   release 1.0 and 1.1 RTL (two bench processes woken by one `pclk` edge run
