@@ -16,7 +16,9 @@ keep-out in its south-east corner, which holds the SoC's thermal sensor and
 process monitor. The block has no cells and no routing below M6 in that
 corner, so the chip may route over it on M6 and above.
 
-The die is 194.022 x 129.330 um. The pins lie on the edges given in the
+The die of release 1.1 is 190.350 x 126.900 um (24,155 um2), derived again
+at its own RTL freeze; release 1.0's die is 194.022 x 129.330 um (25,093
+um2) and stays with its commit. The pins lie on the edges given in the
 following table, on M4 on the west and east edges and on M5 on the north and
 south edges. The south pins lie west of the keep-out. Signals use M2 to M7
 inside the block, and M8 and M9 carry only its power grid, so the chip may
@@ -200,10 +202,12 @@ supply pin, M9 straps 0.8 um wide at a pitch of 2.7 um for each net, and an
 M8 and M9 ring. The supply pins lie on the centre line of each M9 strap. The
 chip's grid feeds the block at points on its M9 straps, at most 50 um apart
 in x and in y for each net, with the VDD points offset from the VSS points
-by 25 um in both directions. The lattice is fixed to the block: the VSS
-points lie on the lines x = 97.011 + 50 n um and y = 64.665 + 50 m um from
-the block origin, and the VDD points 25 um further in x and in y, each on
-the nearest M9 strap of its net. The drop was analysed at these points only,
+by 25 um in both directions. The lattice is fixed to the block, through
+the centre of its die: in release 1.1 the VSS points lie on the lines
+x = 95.175 + 50 n um and y = 63.450 + 50 m um from the block origin, and the
+VDD points 25 um further in x and in y, each on the nearest M9 strap of its
+net (8 VDD and 9 VSS points). Release 1.0's lattice, through 97.011 and
+64.665 um, stays with its commit. The drop was analysed at these points only,
 and a shift of the lattice by 25 um raised it on VSS from 1.89% to 2.74%
 (specification, section 11.4), so the chip must keep them. The M8 copies
 carry the current between the straps, so the chip need not contact each

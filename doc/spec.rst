@@ -794,11 +794,12 @@ clock tree, hold and repair buffers, and leaves out taps, fill and decap,
 as sign-off's cell area does. It is predicted from the cell area of the
 scan netlist, which is taken from the synthesized netlist with every flop
 counted at the area of its scan twin, times the growth from the scan
-netlist to the routed block that run clean-1 measured. The outline is
+netlist to the routed block measured on a routed block of the same
+netlist. The outline is fixed at RTL freeze. Release 1.0's outline is
 derived in the following table.
 
 =========================================  ======================  ==========
-Item                                       Value                   Source
+Item (release 1.0)                         Value                   Source
 =========================================  ======================  ==========
 Scan netlist cell area, run clean-1        8,079.0 um2             floorplan
 Routed cell area, run clean-1              8,644.5 um2             sign-off
@@ -829,6 +830,49 @@ so later netlists keep the outline. The floorplan check holds the placed
 design to this derivation, and the final database to 54% within one point.
 An RTL change after the freeze needs a reason from a report, a review or a
 failing test.
+
+Release 1.1 changed the RTL after that freeze: explicit clock gates
+(section 12.3) removed 414 um2 of hold multiplexers, and the leaf buffers of
+the tree were sized to their loads. Its routed block (run power-4) has
+8,233.5 um2 of cells, which fill 51.0% of release 1.0's free area. Release
+1.1 therefore has an RTL freeze of its own, at commit 43dce17, which also
+removes four ``keep`` attributes that the synthesis script's handling of the
+gate ports had made unnecessary (the synthesized netlist is the same, byte
+for byte). Its outline is derived again by the same method, with the growth
+measured on run power-4, whose netlist is that of the freeze. The shape,
+the core margin, the keep-out, the macros and their arrangement, the pin
+edges and the grid are those of release 1.0.
+
+=========================================  ======================  ==========
+Item (release 1.1)                         Value                   Source
+=========================================  ======================  ==========
+Scan netlist cell area, run power-4        7,724.1 um2             floorplan
+Routed cell area, run power-4              8,233.5 um2             sign-off
+Growth, scan netlist to routed block       1.066
+Scan netlist cell area at RTL freeze       7,724.1 um2             floorplan
+Predicted routed cell area                 8,234 um2
+Free area at 54%                           15,248 um2
+Ten macros                                 5,317 um2
+Blocked inside the core                    7,550 um2
+Core, with halos and keep-out as blocked   186.030 x 122.580 um
+Die, with 2.16 um core margin              190.350 x 126.900 um
+Die area                                   24,155 um2
+Free area of the outline                   15,254 um2
+Planned utilization of the free area       54.0%
+Die-area goal, 2% of cell area for         at most 24,470 um2      sign-off
+closure
+=========================================  ======================  ==========
+
+The blocked area is the union of the macros with their halos and of the
+keep-out inside the core; the core is 22,803.6 um2. The die is 938 um2
+(3.7%) smaller than release 1.0's. The locked die-area goal (at most 25,300
+um2) was derived from run clean-1 with room for 2% more cell area from
+closure, and it stays, so that release 1.0's commit still passes it. The
+sign-off configuration adds a goal of its own at release 1.1's die plus
+the same room: 2% of 8,233.5 um2 is 164.7 um2 of cells, which need 304.9
+um2 more free area at 54%, and a 3:2 die with the 2.16 um margin around
+that larger core is 313.8 um2 larger, so the goal is at most 24,470 um2.
+The 3,721 taps of the new outline are left out of the figure, as before.
 
 11.2 Macros
 -----------
@@ -930,7 +974,11 @@ output rows 64 to 2,096 of its first 2,160-row stripe (19,075 to
 SRAMs at their full-load figures. Each net is fed at the points of a square
 lattice of 50 um pitch. The VSS lattice passes through the centre of the die
 and the VDD lattice is offset from it by 25 um in x and in y. Each point
-inside the core is moved onto the nearest M9 strap of its net. The lattice
+inside the core is moved onto the nearest M9 strap of its net. In release
+1.1's outline the VSS lattice passes through (95.175, 63.450) um from the
+block origin and the VDD lattice through (120.175, 88.450) um, which gives
+8 VDD and 9 VSS points; release 1.0's passed through (97.011, 64.665) um,
+the centre of its die. The lattice
 is fixed to the block, as a requirement on the chip, because the drop
 depends on its phase (section 11.4, last table), and
 ``scripts/power_sources.py`` writes the points from the database into the

@@ -72,10 +72,11 @@ set aspect_ratio     1.5
 set target_util      0.54
 
 # Growth of the cell area from the scan netlist to the routed block, with
-# the tree, hold and repair buffers, measured on run clean-1 (8,079.0 to
-# 8,644.5 um2). Taps, fill and decap are not counted, as in sign-off's
-# cell area.
-set cell_growth      1.070
+# the tree, hold and repair buffers, measured on run power-4 (7,724.1 to
+# 8,233.5 um2), the routed block of release 1.1's netlist. Taps, fill and
+# decap are not counted, as in sign-off's cell area. Release 1.0 took
+# 1.070 from run clean-1 (8,079.0 to 8,644.5 um2).
+set cell_growth      1.066
 set core_margin      2.16
 set macro_halo       2.0
 set keepout_size     24.0
@@ -91,9 +92,10 @@ set macro_grid       2.16
 set macro_row_gap    2.16
 
 # Cell area of the scan netlist that sizes the outline, fixed at RTL
-# freeze so that later netlists keep the outline. Empty: taken from the
-# netlist at every run.
-set sizing_area_um2  8145.0
+# freeze so that later netlists keep the outline: release 1.1's freeze
+# (release 1.0's was 8,145.0 um2). Empty: taken from the netlist at every
+# run.
+set sizing_area_um2  7724.1
 
 # Channels between the two columns of each macro cluster
 set band_channel     20.0

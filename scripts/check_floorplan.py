@@ -16,8 +16,8 @@ UTILIZATION_TARGET = 0.54
 UTILIZATION_TOLERANCE = 0.01
 
 # A miss that stands in the pending list under this key is reported as open.
-# It covers only cells under the target: the outline is fixed, and a design
-# that shrank leaves it emptier, while one over the target still fails.
+# It covers only cells under the target: a design that shrank after its
+# outline was fixed leaves it emptier, while one over the target still fails.
 PENDING_LIST = "signoff/pending"
 PENDING_UNDER = "check_floorplan.utilization_under"
 

@@ -229,3 +229,11 @@ max    = 0.075
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.006
+
+# Outline of release 1.1, derived again at its own RTL freeze (specification,
+# section 11.1): a die of 24,155 um2, and room for 2% more cell area from
+# closure at 54% of the free area, as the locked goal allowed release 1.0
+# (314 um2 of die). The locked bound of 25,300 um2 stays for release 1.0.
+[[goal]]
+figure = "die_area_um2"
+max    = 24470

@@ -1,27 +1,27 @@
 # ===========================================================================
 # tnr_power_sources.toml  Chip feed points, written by power_sources.py
 # ===========================================================================
-# Die 194.022 x 129.330 um, feed pitch 50 um on M9
+# Die 190.350 x 126.900 um, feed pitch 50 um on M9
 
 [power]
 sources.VDD = [
-    ["M9", 23.085, 39.665],
-    ["M9", 71.685, 39.665],
-    ["M9", 122.985, 39.665],
-    ["M9", 171.585, 39.665],
-    ["M9", 23.085, 89.665],
-    ["M9", 71.685, 89.665],
-    ["M9", 122.985, 89.665],
-    ["M9", 171.585, 89.665],
+    ["M9", 20.385, 38.450],
+    ["M9", 68.985, 38.450],
+    ["M9", 120.285, 38.450],
+    ["M9", 168.885, 38.450],
+    ["M9", 20.385, 88.450],
+    ["M9", 68.985, 88.450],
+    ["M9", 120.285, 88.450],
+    ["M9", 168.885, 88.450],
 ]
 sources.VSS = [
-    ["M9", 46.035, 14.665],
-    ["M9", 97.335, 14.665],
-    ["M9", 145.935, 14.665],
-    ["M9", 46.035, 64.665],
-    ["M9", 97.335, 64.665],
-    ["M9", 145.935, 64.665],
-    ["M9", 46.035, 114.665],
-    ["M9", 97.335, 114.665],
-    ["M9", 145.935, 114.665],
+    ["M9", 46.035, 13.450],
+    ["M9", 94.635, 13.450],
+    ["M9", 145.935, 13.450],
+    ["M9", 46.035, 63.450],
+    ["M9", 94.635, 63.450],
+    ["M9", 145.935, 63.450],
+    ["M9", 46.035, 113.450],
+    ["M9", 94.635, 113.450],
+    ["M9", 145.935, 113.450],
 ]
