@@ -78,3 +78,6 @@ power-3,b52759b,eco_route,-20.7,-86.5,0.0,,0,8232.5,52604
 power-3,7a83aed,final,10.5,0.0,9.2,,0,8232.5,52604
 power-4,9bde75c,eco_route,-24.0,-43.4,0.0,,0,8233.5,52608
 power-4,9bde75c,final,10.5,0.0,9.3,,0,8233.5,52608
+outline-1,fea82c1,place,0.0,0.0,0.0,,,7701.7,47382
+outline-1,fea82c1,cts,0.0,0.0,0.0,,,8109.8,51285
+outline-1,fea82c1,global_route,0.0,0.0,0.0,0,,8148.8,51777
