@@ -22,9 +22,10 @@ true ones, and the release notes carry the erratum (section 5).
 ### Release 1.1, power recovery: in progress on main
 
 Main now carries the work of release 1.1, which lowers the power without
-changing the function, the outline, the pins, the macros or any limit.
-Its run power-4 ends SIGNOFF PASS, but the utilization target of the
-release stays open, so no release 1.1 is named. Landed so far:
+changing the function, the macros or any locked limit, and derives the
+outline again at its own RTL freeze. Its run power-4 ended SIGNOFF PASS on
+release 1.0's outline with the utilization open, so no release 1.1 is
+named yet. Landed so far:
 
 - The Vt report counts each cell's leakage once (`make vt-selftest` fails
   the old rule on a fixture).
@@ -57,7 +58,8 @@ records hold the figures.
 | Setup at SS | +19.0 ps (release-1) | at least 0 at 909 ps with 27 ps of uncertainty | +10.5 ps | met |
 | Clock-pin slew at TT | 60 ps limit | 60 ps | 58.6 ps | met |
 | Slew at FF | 0.32 ns | 0.32 ns | 0.2611 ns (0.3728 ns on one net in power-3) | met |
-| Utilization, fixed outline | 53.8% (release-1) | 54% within one point | 51.0% routed | missed: the gates removed 414 um2 of hold multiplexers, and the outline is fixed |
+| Utilization | 53.8% (release-1) | 54% within one point | 51.0% routed, on release 1.0's outline | open: release 1.1's outline is derived again (below), its routed run is pending |
+| Die area | 25,093 um2 | the derived die, project goal at most 24,470 um2 | 25,093 um2 | open: 24,155 um2 planned in run outline-1 |
 
 Run power-4 (`runs/power_run4.rst`, layout picture `runs/tnr_power4.png`)
 took the placement, clock tree and route of run power-3 (a clean clone of
@@ -68,11 +70,11 @@ record with `make signoff JOBS=8 SIGNOFF_FLAGS=--record` at commit
 ended **SIGNOFF PASS** with 30 groups passed, lock and rebuilt included,
 and the record is `runs/signoff.csv`. The views in `views/` are those of
 run power-4; release 1.0's stay at commit 7d4e1d8. Of the own checks,
-only the utilization is open, and it stands in `signoff/pending`. A
+only the utilization was open, under a row of `signoff/pending`. A
 sign-off with `--release` on the same build at commit cfe574f also ended
 SIGNOFF PASS (31 groups, the record compared), because the command reads
 only its own rows of `signoff/pending`; by the project's rule no release
-is named while a row stands there, so release 1.1 is not named.
+is named while a row stands there, so release 1.1 was not named.
 
 The change stage closed the slew: it now times the nets that its own
 repair made on the estimate from their global routes, and repairs them
@@ -82,11 +84,20 @@ reached 0.3728 ns at FF; in run power-4 the check split it (3 buffers on
 371 new nets in `func`, none in `shift`) and the worst pin reads 0.2611
 ns.
 
-The utilization of release 1.1 is under the one-point band and stands open
-in `signoff/pending`; the floorplan check reports it as open and still
-fails a design over the target. With the outline fixed, the only ways
-back into the band are to pad the block or to undo the power recovery,
-and neither is done.
+Release 1.1's outline is derived again at its own RTL freeze (commit
+43dce17, which only drops four `keep` attributes; the netlist is the same,
+byte for byte), by the method of the specification's outline section with
+the growth measured on run power-4: a die of 190.350 x 126.900 um (24,155
+um2, release 1.0: 194.022 x 129.330 um), commit fea82c1. The feed points
+were written from the new grid in the same commit, the utilization row
+left `signoff/pending`, and `signoff/tnr.toml` holds the die to at most
+24,470 um2 (the locked 25,300 um2 stays for release 1.0). Run outline-1
+(`runs/outline_11_place.rst`) judged the placement and global route of
+the new outline: placed setup at SS met, no overflow, 8,148.8 um2 of
+cells after global route (run power-3: 8,146.6), and a drop estimate that
+predicts 2.96% on VDD against the 3% limit, the main risk of the routed
+run. Until that run ends, the figures of the table are run power-4's, on
+release 1.0's outline.
 
 Weaknesses of the release 1.1 work so far:
 - The route after the change stage still costs setup (-20.7 ps after it
