@@ -331,3 +331,43 @@ is read by Yosys as a memory with several write clocks, which ``memory_map``
 refuses, so both the synthesis script and sign-off's reading of the RTL
 stopped. Each such entry is now a register of its own generate block, and
 the array that the logic reads is assembled from them.
+
+Review of the outline of release 1.1
+------------------------------------
+
+The plan to derive release 1.1's outline again at its own RTL freeze was
+reviewed by reading it against the requirements, run power-4 and the
+locked limits. Run outline-1 then found Q3 on the routed database of the
+new outline, before any later stage ran. The findings are listed in the
+following table.
+
+=====  ========  ==========================================  ==========================================  ==============================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==============================
+Q1     high      ``signoff/tnr_power_sources.toml`` holds    The feed points are written from the new    The drop estimate of run
+                 release 1.0's feed points, which still      grid by ``scripts/power_sources.py`` in     outline-1 on the new points,
+                 land on straps of the right net in the      the commit that brings the outline          and the ``rebuilt`` group of
+                 smaller die, so the drop would be judged    (fea82c1), and the lattice is renewed in    the recorded and release runs
+                 on the old lattice and the release run      the specification and the integration
+                 would fail ``rebuilt`` after hours.         notes.
+Q2     medium    The locked die goal (at most 25,300 um2)    A project goal in ``signoff/tnr.toml`` at   The ``goals`` group of the
+                 leaves 4.7% over the derived die, so a      the derived die plus 2% of cell area at     recorded and release runs
+                 die at 50.4% utilization would pass it,     54% (at most 24,470 um2, specification,
+                 and tightening the lock would fail          section 11.1); the locked goal stays.
+                 release 1.0's commit.
+Q3     high      The pair channel has no rails across the    The pair cluster is placed from the feed    Sign-off's drop on the routed
+                 halos and is fed only through its own       lattice: its channel holds the VDD line     database of the new outline
+                 straps. In the smaller die the VSS line     at the die centre + 25 um and the VSS       (run outline-2), and the
+                 through the die centre + 50 um fell into    line at + 50 um, each with the half strap   recorded run
+                 the east halo and no VDD line reached the   pitch, the strap's half width and 0.5 um
+                 rows: the routed block of run outline-1     (channel 33.5 um instead of 24).
+                 read 3.45% on VDD and 3.10% on VSS.
+=====  ========  ==========================================  ==========================================  ==============================
+
+Lesser points of the same reading were folded into the work: the
+utilization row leaves ``signoff/pending`` in the commit of the outline,
+since the floorplan check fails on a row that covers no miss; the planned
+utilization is the floorplan's own formula and cannot fail, so the cell
+area after global route is the figure to judge; and ``place_pins`` is given
+edge regions only, so the pins move with the outline and the integration
+notes list the new positions for the abutting pixel stages.

@@ -887,7 +887,23 @@ them and the band cluster. The blend lies between the pair cluster and the
 east pins, north of the keep-out. Every fakeram has its pins on its west
 edge, so the west column of each cluster is mirrored (MY) and both columns
 face the channel between them, which holds the word select of the band and
-the readers of the pair buffer. The rows of a column stand one macro grid
+the readers of the pair buffer.
+
+The channels have no rails across the macro halos, so the cells in a
+channel are fed only through the M9 straps that cross it. The pair channel
+draws about 1.4 mW, and a channel with no feed point of a net in its rows
+is fed along its straps from the rows south of the cluster. The pair
+cluster is therefore placed from the feed lattice (section 11.4): its
+channel rows hold the VDD line at x = die centre + 25 um and the VSS line
+at x = die centre + 50 um, each widened by the half strap pitch by which a
+point moves onto its strap (1.35 um), the strap's half width (0.4 um) and
+a margin of 0.5 um. With the 2 um halos the channel is 33.5 um wide, and
+in release 1.1's die the west bank column starts at x = 99.198 um and the
+east column ends at 166.138 um, 24.2 um from the east edge of the die.
+Release 1.0's cluster, with a 24 um channel ending 26 um from the east edge,
+held only the VSS line in its rows. In release 1.1's smaller die that line
+fell into the east halo, and the routed block (run outline-1) read 3.45% on
+VDD and 3.10% on VSS. The rows of a column stand one macro grid
 step (2.16 um) apart: where two banks abut, the wire that leaves the lowest
 pin of the upper bank cannot keep its M4 spacing to the lower bank's edge.
 

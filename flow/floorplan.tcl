@@ -126,13 +126,27 @@ proc place_cluster {insts x_west y_anchor anchor channel} {
 }
 
 proc place_macros {} {
-    global core_x0 core_y0 core_y1 die_width keepout_size macro_halo macro_width
-    global band_banks pair_banks mesh table band_channel pair_channel sw_channel band_x band_width
+    global core_x0 core_x1 core_y0 core_y1 die_width macro_halo macro_width
+    global band_banks pair_banks mesh table band_channel sw_channel band_x band_width
+    global feed_pitch feed_vdd_offset feed_margin strap_pitch strap_width pair_channel
 
-    # Pair banks north of the keep-out, with the blend column between them
-    # and the east pins
-    set pair_width [expr {2 * $macro_width + $pair_channel}]
-    set pair_x [expr {$die_width - $keepout_size - $macro_halo - $pair_width}]
+    # Pair banks at the north edge of the east half, with the blend column
+    # between them and the east pins. Their channel has no rails across the
+    # halos, so it is fed only through its own straps: its rows must hold a
+    # feed line of each net, VDD at the die centre + 25 um and VSS at + 50
+    # um, with the half strap pitch by which a point moves onto its strap,
+    # the strap's half width and a margin (run outline-1: the VSS line fell
+    # into the east halo, and the drop reached 3.1% on VSS and 3.5% on VDD).
+    set centre   [expr {$die_width / 2.0}]
+    set vdd_line [expr {$centre + $feed_vdd_offset}]
+    set vss_line [expr {$centre + $feed_pitch}]
+    set reach    [expr {$strap_pitch / 2.0 + $strap_width / 2.0 + $feed_margin}]
+    set pair_channel [expr {$vss_line - $vdd_line + 2 * ($reach + $macro_halo)}]
+    set pair_width   [expr {2 * $macro_width + $pair_channel}]
+    set pair_x       [expr {$vdd_line - $reach - $macro_halo - $macro_width}]
+    if {$pair_x + $pair_width + $macro_halo > $core_x1} {
+        error "floorplan: the pair cluster ends beyond the core"
+    }
     place_cluster $pair_banks $pair_x $core_y1 top $pair_channel
 
     # Mesh and gyro table in the south-west corner, by the gyro and APB pins

@@ -97,10 +97,17 @@ set macro_row_gap    2.16
 # run.
 set sizing_area_um2  7724.1
 
-# Channels between the two columns of each macro cluster
+# Channels between the two columns of each macro cluster. The pair
+# channel's width follows from the feed lattice (below).
 set band_channel     20.0
-set pair_channel     24.0
 set sw_channel       12.0
+
+# Feed lattice of the chip grid: points 50 um apart for each net, VSS
+# through the die centre and VDD 25 um from it in x and y. The pair channel
+# holds one line of each net, with this margin beyond the straps.
+set feed_pitch       50.0
+set feed_vdd_offset  25.0
+set feed_margin      0.5
 
 set tap_cell         TAPCELL_ASAP7_75t_$main_vt
 set tap_distance     25

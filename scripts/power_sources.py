@@ -3,18 +3,32 @@
 # ==========================================================================
 # Run as: openroad -python -no_splash -exit scripts/power_sources.py DB OUT [options]
 import argparse
+import os
+import re
 import sys
 
 import odb
 
 # --------------------------------------------------------------------------
-# Feed lattice of the chip grid
+# Feed lattice of the chip grid, from the flow settings, which also place
+# the pair cluster by it
 # --------------------------------------------------------------------------
-FEED_PITCH_UM = 50.0
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
+
+
+def setting(name):
+    match = re.search(rf"^set\s+{name}\s+(\S+)\s*$", open(SETTINGS).read(), re.M)
+    if not match:
+        raise SystemExit(f"power_sources: no {name} in {SETTINGS}")
+    return float(match.group(1))
+
+
+FEED_PITCH_UM = setting("feed_pitch")
 FEED_LAYER = "M9"
 # The VSS lattice passes through the die centre and the VDD lattice is
-# offset from it by half a pitch in both directions.
-NET_OFFSETS = {"VDD": (25.0, 25.0), "VSS": (0.0, 0.0)}
+# offset from it in both directions.
+VDD_OFFSET_UM = setting("feed_vdd_offset")
+NET_OFFSETS = {"VDD": (VDD_OFFSET_UM, VDD_OFFSET_UM), "VSS": (0.0, 0.0)}
 VOLTS = {"VDD": 0.70, "VSS": 0.0}
 
 
