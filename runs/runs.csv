@@ -81,3 +81,7 @@ power-4,9bde75c,final,10.5,0.0,9.3,,0,8233.5,52608
 outline-1,fea82c1,place,0.0,0.0,0.0,,,7701.7,47382
 outline-1,fea82c1,cts,0.0,0.0,0.0,,,8109.8,51285
 outline-1,fea82c1,global_route,0.0,0.0,0.0,0,,8148.8,51777
+outline-1,fea82c1,route,0.0,0.0,0.0,,0,8148.8,51777
+outline-2,b526a4e,place,0.0,0.0,0.0,,,7700.2,47364
+outline-2,b526a4e,cts,0.0,0.0,0.0,,,8134.8,51706
+outline-2,b526a4e,global_route,0.0,0.0,0.0,0,,8165.3,52062

@@ -91,13 +91,22 @@ the growth measured on run power-4: a die of 190.350 x 126.900 um (24,155
 um2, release 1.0: 194.022 x 129.330 um), commit fea82c1. The feed points
 were written from the new grid in the same commit, the utilization row
 left `signoff/pending`, and `signoff/tnr.toml` holds the die to at most
-24,470 um2 (the locked 25,300 um2 stays for release 1.0). Run outline-1
-(`runs/outline_11_place.rst`) judged the placement and global route of
-the new outline: placed setup at SS met, no overflow, 8,148.8 um2 of
-cells after global route (run power-3: 8,146.6), and a drop estimate that
-predicts 2.96% on VDD against the 3% limit, the main risk of the routed
-run. Until that run ends, the figures of the table are run power-4's, on
-release 1.0's outline.
+24,470 um2 (the locked 25,300 um2 stays for release 1.0).
+
+The new outline was judged before any full run (`runs/outline_11_place.rst`).
+Run outline-1 placed and routed it with no overflow, setup met at
+placement and 8,148.8 um2 of cells after global route (run power-3:
+8,146.6), but sign-off's drop on its routed database read 3.454% on VDD
+and 3.096% on VSS, over the 3% limit. The channel of the pair cluster is
+fed only through its own straps, and in the smaller die the VSS feed line
+fell into the halo beside it. The pair cluster is now placed from the
+feed lattice, with a 33.5 um channel whose rows hold one feed line of each
+net (commit b526a4e, specification section 11.2, design review Q3). Run
+outline-2 of that floorplan routes globally with no overflow, setup met
+and 8,165.3 um2 of cells, and the drop estimate falls from 3.25% to 2.17%
+on VDD and from 2.80% to 2.38% on VSS; sign-off's drop on its routed
+database is pending. Until the recorded run of the new outline ends, the
+figures of the table are run power-4's, on release 1.0's outline.
 
 Weaknesses of the release 1.1 work so far:
 - The route after the change stage still costs setup (-20.7 ps after it
