@@ -232,12 +232,14 @@ there.
 Figures that rest on the fakeram abstracts (the SRAM paths, the power and
 the drop) are estimates.
 
-The work of release 1.1 (power recovery) keeps the outline, the pins, the
-macros and the supply feed points. Its run power-4 ended SIGNOFF PASS and
-reads 22.5 mW at TT against 27.7 mW, with hold at FF +9.3 ps in both
-modes, and the views in ``views/`` are now those of run power-4. Release
-1.1 is not named, because its utilization target stays open (51.0% of the
-free area against 54% within one point, with the outline fixed), so a
-chip that integrates a release takes the views of release 1.0 from commit
-7d4e1d8. Run power-4's views keep the ports and the abstract's pins of
-release 1.0.
+The work of release 1.1 (power recovery) reached SIGNOFF PASS in run
+power-4 on release 1.0's outline, at 22.5 mW at TT against 27.7 mW, with
+hold at FF +9.3 ps in both modes, and the views in ``views/`` are those of
+run power-4, with release 1.0's ports and pins. Its routed cells fill
+51.0% of that outline's free area, so release 1.1 derives its outline
+again at its own RTL freeze: a die of 190.350 x 126.900 um, with the pair
+cluster placed from the feed lattice (specification, sections 11.1 and
+11.2). The new abstract's size, its pin positions and the feed lattice of
+section 6 change for the chip, and the views of that outline come with
+its recorded run. Until release 1.1 is named, a chip that integrates a
+release takes the views of release 1.0 from commit 7d4e1d8.
