@@ -21,7 +21,8 @@ the RTL freeze (commit 43dce17).
   failed, and the stages after the route were stopped.
 * Run outline-2, commit b526a4e: the same outline with the pair cluster
   placed from the feed lattice (section 3). ``make global-route`` (05:35
-  to 05:56), then ``make route`` from 05:56.
+  to 05:56), then ``make route`` (05:56 to 07:22, no violation left after
+  8 passes), and sign-off's drop on the routed database, which passed.
 
 The floorplan derives the same die in both runs from the frozen scan
 netlist area (7,724.1 um2) and the growth of run power-4 (1.066), with
@@ -142,7 +143,24 @@ had its worst VSS node. The estimate's cells draw 24.0 mW on outline-2's
 globally routed database and 32.8 mW on run power-3's at the same
 activity, although the netlist and the stage are the same (that
 difference was not traced), so its figures compare grids and feed points
-only roughly, and sign-off on the routed database decides.
+only roughly, and sign-off on the routed database decides. It was run as
+for run outline-1 and passed on both rails, as follows.
+
+===================  ==================  ====================  ==================
+Figure               outline-1           outline-2             power-4 (final)
+===================  ==================  ====================  ==================
+Drop, VDD            3.454%              1.837% (12.9 mV)      2.561%
+Drop, VSS            3.096%              1.976% (13.8 mV)      1.743%
+Worst VDD node       channel gate feed   ``u_pair.u_bank0``    channel gate feed
+Worst VSS node       channel gate feed   gate feed east of     ``u_pair.u_bank1``
+                                         the cluster
+Power (workload)     22.934 mW           22.714 mW             22.499 mW
+===================  ==================  ====================  ==================
+
+The worst VDD node is now the bank west of the channel at (107.558,
+103.248) um, which is fed through the straps over it, and the worst VSS
+node the gate feed of ``u_pair.u_bank0`` at (168.75, 97.20) um, in the
+rows east of the cluster, which have no VSS line of their own.
 
 4. Congestion
 =============
@@ -193,8 +211,9 @@ takes back about one of them, and no new hot region appears.
 5. Not Checked
 ==============
 
-Sign-off's drop on run outline-2's routed database is not in this record.
-The estimates of section 3 rest on a uniform activity, not on the
+The figures of sections 2 to 4 come before the change stage, the Vt
+stage and the final database, whose drop the recorded run measures. The
+estimates of section 3 rest on a uniform activity, not on the
 workload, and the map of section 4 on stored guides, not on the router's
 count. The change stage's incremental global route of run outline-1
 wrote one congestion marker (capacity 26, use 206) at the chain of 15

@@ -85,3 +85,4 @@ outline-1,fea82c1,route,0.0,0.0,0.0,,0,8148.8,51777
 outline-2,b526a4e,place,0.0,0.0,0.0,,,7700.2,47364
 outline-2,b526a4e,cts,0.0,0.0,0.0,,,8134.8,51706
 outline-2,b526a4e,global_route,0.0,0.0,0.0,0,,8165.3,52062
+outline-2,b526a4e,route,0.0,0.0,0.0,,0,8165.3,52062

@@ -103,10 +103,13 @@ fell into the halo beside it. The pair cluster is now placed from the
 feed lattice, with a 33.5 um channel whose rows hold one feed line of each
 net (commit b526a4e, specification section 11.2, design review Q3). Run
 outline-2 of that floorplan routes globally with no overflow, setup met
-and 8,165.3 um2 of cells, and the drop estimate falls from 3.25% to 2.17%
-on VDD and from 2.80% to 2.38% on VSS; sign-off's drop on its routed
-database is pending. Until the recorded run of the new outline ends, the
-figures of the table are run power-4's, on release 1.0's outline.
+and 8,165.3 um2 of cells, and detailed route leaves no violation.
+Sign-off's drop on its routed database (`--only power,ir` on a copy of the
+configuration that names that database) reads 1.837% on VDD and 1.976% on
+VSS at 22.71 mW. The recorded run of the new outline, from an empty build
+folder, and the release run are still to come, so the figures of the
+table are run power-4's, on release 1.0's outline, and release 1.1 is not
+named.
 
 Weaknesses of the release 1.1 work so far:
 - The route after the change stage still costs setup (-20.7 ps after it
