@@ -356,9 +356,9 @@ Q2     medium    The locked die goal (at most 25,300 um2)    A project goal in `
                  and tightening the lock would fail          section 11.1); the locked goal stays.
                  release 1.0's commit.
 Q3     high      The pair channel has no rails across the    The pair cluster is placed from the feed    Sign-off's drop on the routed
-                 halos and is fed only through its own       lattice: its channel holds the VDD line     database of the new outline
-                 straps. In the smaller die the VSS line     at the die centre + 25 um and the VSS       (run outline-2), and the
-                 through the die centre + 50 um fell into    line at + 50 um, each with the half strap   recorded run
+                 halos and is fed only through its own       lattice: its channel holds the VDD line     database of run outline-2,
+                 straps. In the smaller die the VSS line     at the die centre + 25 um and the VSS       1.84% on VDD and 1.98% on
+                 through the die centre + 50 um fell into    line at + 50 um, each with the half strap   VSS, and the recorded run
                  the east halo and no VDD line reached the   pitch, the strap's half width and 0.5 um
                  rows: the routed block of run outline-1     (channel 33.5 um instead of 24).
                  read 3.45% on VDD and 3.10% on VSS.

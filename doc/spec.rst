@@ -903,7 +903,8 @@ east column ends at 166.138 um, 24.2 um from the east edge of the die.
 Release 1.0's cluster, with a 24 um channel ending 26 um from the east edge,
 held only the VSS line in its rows. In release 1.1's smaller die that line
 fell into the east halo, and the routed block (run outline-1) read 3.45% on
-VDD and 3.10% on VSS. The rows of a column stand one macro grid
+VDD and 3.10% on VSS. The routed block of this floorplan (run outline-2)
+read 1.84% on VDD and 1.98% on VSS, before the change and Vt stages. The rows of a column stand one macro grid
 step (2.16 um) apart: where two banks abut, the wire that leaves the lowest
 pin of the upper bank cannot keep its M4 spacing to the lower bank's edge.
 
