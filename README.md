@@ -58,8 +58,9 @@ records hold the figures.
 | Setup at SS | +19.0 ps (release-1) | at least 0 at 909 ps with 27 ps of uncertainty | +10.5 ps | met |
 | Clock-pin slew at TT | 60 ps limit | 60 ps | 58.6 ps | met |
 | Slew at FF | 0.32 ns | 0.32 ns | 0.2611 ns (0.3728 ns on one net in power-3) | met |
-| Utilization | 53.8% (release-1) | 54% within one point | 51.0% routed, on release 1.0's outline | open: release 1.1's outline is derived again (below), its routed run is pending |
-| Die area | 25,093 um2 | the derived die, project goal at most 24,470 um2 | 25,093 um2 | open: 24,155 um2 planned in run outline-1 |
+| Static drop, VDD / VSS | 2.52% / 1.90% (release-1) | at most 3% per rail | 2.56% / 1.74% | met; 1.84% / 1.98% on the new outline's routed block (run outline-2) |
+| Utilization | 53.8% (release-1) | 54% within one point | 51.0% routed, on release 1.0's outline | open: release 1.1's outline is derived again (planned 54.0%, below); its recorded run is still to come |
+| Die area | 25,093 um2 | the derived die, project goal at most 24,470 um2 | 25,093 um2 | open: 24,155 um2 in runs outline-1 and outline-2; its recorded run is still to come |
 
 Run power-4 (`runs/power_run4.rst`, layout picture `runs/tnr_power4.png`)
 took the placement, clock tree and route of run power-3 (a clean clone of
