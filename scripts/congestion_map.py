@@ -1,20 +1,12 @@
 # ==========================================================================
-# congestion_map.py  Routing demand of a globally routed tnr database, by
-#                    global-route cell, as a table and a PNG
+# congestion_map.py  Congestion map from stored route guides
 # ==========================================================================
 # Run as: openroad -python -no_splash -exit scripts/congestion_map.py DB SETTINGS_ROUTE REPORT PNG
 #
-# The demand of a cell on a layer is the number of route guides that cover
-# it there, counting only guides that run across at least one cell edge in
-# the layer's preferred direction. Its capacity is the number of tracks of the layer's preferred
-# direction that cross it, less the share that the global router holds back
-# (the layer adjustments of the route settings), less the share of its
-# area that obstructions on the layer cover (macro obstructions, the
-# keep-out and supply wires). This is an estimate made from the stored
-# guides, not the router's own usage count: a wire guide counts in every
-# cell that it covers, its end cells included, and guides are widened
-# around pins, so the demand reads high rather than low. The
-# router's overflow stays the measure that stops a run.
+# Demand is counted from guides that cross a cell edge in the layer's
+# preferred direction, and capacity from the tracks less the router's layer
+# adjustment and the obstructed share. A guide counts in its end cells too,
+# so the map reads high; the router's own overflow still decides a run.
 import re
 import sys
 

@@ -1,17 +1,12 @@
 # ==========================================================================
-# ir_estimate.tcl  Static drop of the tnr grid at given feed points, as an
-#                  estimate before routing
+# ir_estimate.tcl  Static drop estimate at given feed points
 # ==========================================================================
 # Run as:
 #   IR_DB=DB IR_LOC=PREFIX IR_REPORT=FILE openroad -no_init -no_splash -exit scripts/ir_estimate.tcl
 #
-# PREFIX_VDD.loc and PREFIX_VSS.loc are the feed points that
-# scripts/power_sources.py --loc writes. The cells are timed at TT with
-# placement parasitics and a uniform input activity, so the total power and
-# the drop are not the workload's. The figure is meant to compare two
-# databases under the same settings: a routed block whose drop sign-off has
-# measured, and a placed block of a new outline or grid, whose drop is then
-# predicted as sign-off's figure times the ratio of the two estimates.
+# PREFIX_VDD.loc and PREFIX_VSS.loc come from scripts/power_sources.py --loc.
+# The activity is uniform, not the workload's, so the figure only compares
+# grids and feed points before sign-off can judge a routed block.
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
 foreach name {IR_DB IR_LOC IR_REPORT} {

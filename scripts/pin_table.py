@@ -1,5 +1,5 @@
 # ==========================================================================
-# pin_table.py  Pin positions of the tnr abstract, against an older abstract
+# pin_table.py  Pin positions of two tnr abstracts
 # ==========================================================================
 # Run as: python3 scripts/pin_table.py NEW.lef OLD.lef [PATTERN ...] > table.rst
 #
