@@ -162,6 +162,30 @@ The worst VDD node is now the bank west of the channel at (107.558,
 node the gate feed of ``u_pair.u_bank0`` at (168.75, 97.20) um, in the
 rows east of the cluster, which have no VSS line of their own.
 
+3.3 Change stage on run outline-2
+---------------------------------
+
+To see the timing on extracted wires before the recorded run, the change
+stage ran on run outline-2's routed database in both modes (07:44 to
+07:55) and the build stopped there, before its route. The slack that each
+session reads before its repair, with its own margins (10 ps of hold), and
+the result are listed in the following table, with run power-4's.
+
+===================================  ==============  ==============
+Figure                               power-4         outline-2
+===================================  ==============  ==============
+func, setup worst slack before       +6.71 ps        +22.70 ps
+func, hold worst slack before        -1.54 ps        -10.00 ps
+shift, hold worst slack before       -35.30 ps       -23.47 ps
+Hold after both sessions             +10.01 ps       +10.01 ps
+Cells added, func / shift            374 / 471       214 / 264
+Cell area after the change           8,233.5 um2     8,221.4 um2
+===================================  ==============  ==============
+
+The routed cells after the change fill 53.9% of the free area (8,221.4 of
+15,253.7 um2), inside the band of 54% within one point, if the later
+stages keep the area, as the Vt stage did in run power-4.
+
 4. Congestion
 =============
 
@@ -211,8 +235,9 @@ takes back about one of them, and no new hot region appears.
 5. Not Checked
 ==============
 
-The figures of sections 2 to 4 come before the change stage, the Vt
-stage and the final database, whose drop the recorded run measures. The
+The figures of sections 2 to 4 come before the change stage's route,
+the Vt stage and the final database, whose drop, timing and utilization
+the recorded run measures. The
 estimates of section 3 rest on a uniform activity, not on the
 workload, and the map of section 4 on stored guides, not on the router's
 count. The change stage's incremental global route of run outline-1

@@ -107,7 +107,9 @@ outline-2 of that floorplan routes globally with no overflow, setup met
 and 8,165.3 um2 of cells, and detailed route leaves no violation.
 Sign-off's drop on its routed database (`--only power,ir` on a copy of the
 configuration that names that database) reads 1.837% on VDD and 1.976% on
-VSS at 22.71 mW. The recorded run of the new outline, from an empty build
+VSS at 22.71 mW, and the change stage on that database closes both modes
+with 8,221.4 um2 of cells, 53.9% of the free area. The recorded run of the
+new outline, from an empty build
 folder, and the release run are still to come, so the figures of the
 table are run power-4's, on release 1.0's outline, and release 1.1 is not
 named.
