@@ -166,10 +166,11 @@ module tnr_blend #(
   logic       motion_moved;
   logic       motion_pending;
   logic [9:0] motion_rows_plus;
+  logic       mv_valid_q;
 
   assign motion_pending = motion_moved ? motion_next : motion_this;
   assign motion_first   = motion_rows_done == '0 && motion_block == '0;
-  assign motion_load    = motion_pending && (!mv_valid || mv_ready);
+  assign motion_load    = motion_pending && (!mv_valid_q || mv_ready);
   assign motion_entry   = vector_entry[motion_rows_done[0]][motion_block];
 
   always_ff @(posedge clk) begin
@@ -192,19 +193,23 @@ module tnr_blend #(
 
   always_ff @(posedge clk) begin
     if (rst || stripe_start) begin
-      mv_valid        <= 1'b0;
+      mv_valid_q      <= 1'b0;
       motion_finished <= 1'b0;
     end else begin
       if (motion_load) begin
-        mv_valid <= 1'b1;
+        mv_valid_q <= 1'b1;
       end else if (mv_ready) begin
-        mv_valid <= 1'b0;
+        mv_valid_q <= 1'b0;
       end
-      if (mv_valid && mv_ready && motion_last) begin
+      if (mv_valid_q && mv_ready && motion_last) begin
         motion_finished <= 1'b1;
       end
     end
   end
+
+  // Gated with the synchronized reset, which clears the register one edge
+  // later: no record is offered in the first reset cycle.
+  assign mv_valid = mv_valid_q && !rst;
 
   logic clk_motion_block;
 
@@ -555,9 +560,10 @@ module tnr_blend #(
   logic        pixel_accept;
   logic        pixel_end;
   logic        pixel_finished;
+  logic        out_valid_q;
 
-  assign queue_take   = queue_fill != '0 && (!pix_out_tvalid || pix_out_tready);
-  assign pixel_accept = pix_out_tvalid && pix_out_tready;
+  assign queue_take   = queue_fill != '0 && (!out_valid_q || pix_out_tready);
+  assign pixel_accept = out_valid_q && pix_out_tready;
 
   for (genvar entry = 0; entry < QUEUE; entry++) begin : g_queue
     logic        entry_write;
@@ -586,7 +592,7 @@ module tnr_blend #(
       queue_read     <= '0;
       queue_fill     <= '0;
       outstanding    <= '0;
-      pix_out_tvalid <= 1'b0;
+      out_valid_q    <= 1'b0;
       pixel_finished <= 1'b0;
     end else begin
       if (valid[4]) begin
@@ -598,15 +604,19 @@ module tnr_blend #(
       queue_fill  <= queue_fill + 4'(valid[4]) - 4'(queue_take);
       outstanding <= outstanding + 4'(advance) - 4'(pixel_accept);
       if (queue_take) begin
-        pix_out_tvalid <= 1'b1;
+        out_valid_q <= 1'b1;
       end else if (pix_out_tready) begin
-        pix_out_tvalid <= 1'b0;
+        out_valid_q <= 1'b0;
       end
       if (pixel_accept && pixel_end) begin
         pixel_finished <= 1'b1;
       end
     end
   end
+
+  // Gated with the synchronized reset, which clears the register one edge
+  // later: no pixel is offered in the first reset cycle.
+  assign pix_out_tvalid = out_valid_q && !rst;
 
   logic clk_pixel_data;
 

@@ -85,6 +85,7 @@ module tnr_coord (
   logic        last_in_flight;
   logic        active;
   logic [1:0]  loaded;
+  logic        in_ready_q;
   logic        take;
   logic        drop;
   logic        row_first;
@@ -101,8 +102,8 @@ module tnr_coord (
   logic        in_first;
   logic        in_middle;
 
-  assign take              = pix_in_tvalid && pix_in_tready && !resync;
-  assign drop              = pix_in_tvalid && pix_in_tready && resync;
+  assign take              = pix_in_tvalid && in_ready_q && !resync;
+  assign drop              = pix_in_tvalid && in_ready_q && resync;
   assign row_first         = (x == 7'd0);
   assign stripe_last_pixel = (x == 7'd127) && (y == cfg_height - 12'd1);
   assign frame_last_stripe = (stripe == cfg_stripes - 6'd1);
@@ -133,10 +134,10 @@ module tnr_coord (
       offered        <= 1'b0;
     end else begin
       frame_end <= 1'b0;
-      offered   <= pix_in_tvalid && !pix_in_tready;
+      offered   <= pix_in_tvalid && !in_ready_q;
 
       // Resynchronization after reset
-      if (resync && cfg_enable && pix_in_tvalid && !pix_in_tready && pix_in_tuser[1])
+      if (resync && cfg_enable && pix_in_tvalid && !in_ready_q && pix_in_tuser[1])
         resync <= 1'b0;
 
       // Stripe start
@@ -385,7 +386,10 @@ module tnr_coord (
       cover_hold <= cover_hold - 3'd1;
   end
 
-  assign cover_ok = covered && (cover_hold == 3'd0);
+  // A change of the times or the height holds the start off in the cycle in
+  // which it shows, before the hold count has seen it: covered still answers
+  // for the old times then.
+  assign cover_ok = covered && (cover_hold == 3'd0) && !cover_changed;
 
   // --------------------------------------------------------------------------
   // Mesh halves and commands
@@ -553,9 +557,13 @@ module tnr_coord (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) pix_in_tready <= 1'b0;
-    else     pix_in_tready <= ready_next;
+    if (rst) in_ready_q <= 1'b0;
+    else     in_ready_q <= ready_next;
   end
+
+  // The synchronized reset clears the register one edge after it rises, so
+  // the port is gated with it: no pixel is taken in the first reset cycle.
+  assign pix_in_tready = in_ready_q && !rst;
 
   // --------------------------------------------------------------------------
   // Input register

@@ -84,8 +84,9 @@ module tnr_gyro (
   logic [63:0] sample;
   logic        sample_take;
   logic        sample_written;
+  logic        gyro_ready_q;
 
-  assign sample_take    = gyro_valid && gyro_ready;
+  assign sample_take    = gyro_valid && gyro_ready_q;
   assign sample_written = (state == WRITE);
 
   always_ff @(posedge clk) begin
@@ -112,9 +113,13 @@ module tnr_gyro (
   logic [7:0] next_count;
 
   always_ff @(posedge clk) begin
-    if (rst) gyro_ready <= 1'b0;
-    else     gyro_ready <= !next_sample_valid && (next_count != 8'd128);
+    if (rst) gyro_ready_q <= 1'b0;
+    else     gyro_ready_q <= !next_sample_valid && (next_count != 8'd128);
   end
+
+  // Gated with the synchronized reset, which clears the register one edge
+  // later: no sample is taken in the first reset cycle.
+  assign gyro_ready = gyro_ready_q && !rst;
 
   assign next_sample_valid = sample_take || (sample_valid && !sample_written);
 

@@ -39,6 +39,9 @@ module tnr_regs_apb (
   state_t     state;
   logic [1:0] settle;
 
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
   logic transfer;
   logic strobe_error;
   logic start_access;
@@ -50,7 +53,7 @@ module tnr_regs_apb (
 
   // A transfer is taken in its setup cycle when the crossing is free, else as
   // soon as it becomes free, so apb_penable is not needed.
-  assign transfer     = apb_psel & ~apb_pready;
+  assign transfer     = apb_psel & ~pready_q;
   assign strobe_error = apb_pwrite & (apb_pstrb != 4'b1111);
 
   // A core reset is acknowledged by a flush request, a read that the core
@@ -165,15 +168,22 @@ module tnr_regs_apb (
 
   always_ff @(posedge pclk) begin
     if (prst) begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
+      pready_q  <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q  <= '0;
     end else begin
-      apb_pready  <= answer_core | answer_error;
-      apb_pslverr <= answer_core ? response_error : answer_error;
-      apb_prdata  <= answer_core ? response_data : '0;
+      pready_q  <= answer_core | answer_error;
+      pslverr_q <= answer_core ? response_error : answer_error;
+      prdata_q  <= answer_core ? response_data : '0;
     end
   end
+
+  // The synchronized reset clears the registers one edge after it rises, so
+  // apb_pready is gated with it, and the error and data with apb_pready:
+  // both read zero in every cycle in which apb_pready is low.
+  assign apb_pready  = pready_q && !prst;
+  assign apb_pslverr = pslverr_q && apb_pready;
+  assign apb_prdata  = prdata_q & {32{apb_pready}};
 
 endmodule
 
