@@ -173,15 +173,28 @@ Ports                             Edge    Clock      Budget
 ``scan_*``                        South   both       2.0 ns in shift
 ================================  ======  =========  =========
 
+One pixel a cycle, and with it the fill limit of 6,000 cycles a stripe, holds
+while the reference DMA accepts every row request in the cycle in which it is
+presented, offers its 32 words without a gap, and has the first word accepted
+at most 342 cycles after the request. The bound follows from the
+specification, section 7.2. Row ``R`` is requested 7 cycles after the last
+pixel of row ``R - 10`` is accepted, and row ``R - 6`` can start 385 cycles
+after that pixel only if the last word of row ``R`` was accepted at least 5
+cycles earlier. Each cycle in which ``ref_tready`` is low between the first
+and the last word of a row, or in which the write of its last word waits for a
+bank read, lowers the bound by one. The testbench's ``workload`` run loses up
+to 7 such cycles a row and keeps the rate at a latency of 335 cycles, but not
+at 336.
+
 5. Software
 ===========
 
 The registers and the stream formats are given in the Copper-TNR Interface
 Description. The points below are those that a driver most easily gets wrong:
 
-* After a core reset every register must be written again, and the first
-  APB accesses in about seven ``pclk`` cycles may end with an error. A driver
-  polls ``ID`` until it reads without error.
+* After a core reset every register must be written again, and APB accesses
+  may end with an error for the time given in the Interface Description,
+  section 8.1. A driver polls ``ID`` until it reads without error.
 * ``GYRO_CFG`` must be written before the second gyro sample after a core
   reset is offered.
 * The mesh of each stripe is written into the idle half, and the half's

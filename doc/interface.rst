@@ -32,7 +32,7 @@ Port                        Dir    Width  Clock  Function
 ``rst_n``                   in     1             core reset, active low, asynchronous assertion
 ``pclk``                    in     1             APB clock, 200 MHz
 ``presetn``                 in     1             APB reset, active low, asynchronous assertion
-``pix_in_tdata``            in     16     clk    current pixel, luma in bits 9:0
+``pix_in_tdata``            in     16     clk    current pixel, luma in bits 9:0, bits 15:10 ignored
 ``pix_in_tvalid``           in     1      clk
 ``pix_in_tlast``            in     1      clk    last pixel of a stripe row
 ``pix_in_tuser``            in     2      clk    bit 0 first pixel of a stripe, bit 1 first of a frame
@@ -122,9 +122,10 @@ In steady state a row is accepted at one pixel per cycle.
 4.2 Pixel output
 ----------------
 
-The filtered stripe leaves in the same order and with the same sideband bits
-as it entered: ``tuser[0]`` on the first pixel of each stripe, ``tuser[1]``
-also on the first pixel of a frame, and ``tlast`` on column 127 of every row.
+The filtered stripe leaves in the order in which it entered. Each output pixel
+carries the sideband bits of its position: ``tuser[0]`` on the first pixel of
+each stripe, ``tuser[1]`` also on the first pixel of a frame, and ``tlast`` on
+column 127 of every row.
 ``pix_out_tready`` may be held low for any time. The block then stops taking
 input once its buffers are full, and loses no pixel.
 
@@ -172,10 +173,11 @@ Bits     Field         Meaning
 
 A row request names ``x = xw`` and ``count = 32``, where the window start
 ``xw = min(max(x0 - 32, 0), 128 * STRIPES - 192)`` keeps all 192 pixels inside
-the frame. Rows are requested in increasing order from 0 to ``HEIGHT - 1``
-in every stripe. A request may be accepted in the cycle it is presented. The
-block never withdraws a request except by a core reset. A request withdrawn by
-a core reset before it was accepted is dropped by the DMA.
+the frame. In a marker request ``x`` and ``row`` are zero. Rows are requested
+in increasing order from 0 to ``HEIGHT - 1`` in every stripe. A request may be
+accepted in the cycle it is presented. The block never withdraws a request
+except by a core reset. A request withdrawn by a core reset before it was
+accepted is dropped by the DMA.
 
 5.2 Reference stream
 --------------------
@@ -194,7 +196,8 @@ until then. A marker beat that arrives later is discarded. In this way words
 that were requested before a reset, and markers of earlier resets, never
 reach the band, whatever the number of resets while the DMA still holds
 them. A word whose ``ref_tlast`` disagrees with the word count sets
-``ERRORS.REF_LAST`` and is otherwise taken as counted.
+``ERRORS.REF_LAST`` and is otherwise taken as counted. Discarded beats are
+not checked.
 
 ``ref_tready`` may be low for a cycle when a bank is being read, and is low
 while the write buffer is full.
@@ -225,8 +228,11 @@ than 2^15 ticks. At most 63 samples may arrive for each frame.
 ---------
 
 The gyro table holds up to 128 entries in arrival order. ``gyro_ready`` is low
-while the table is full, and while the core is in reset. The first sample after
-a core reset starts the orientation at zero. Every later sample is integrated
+while the table is full, while the core is in reset, and from the acceptance
+of a sample until that sample is written (specification, section 6.1). While
+the table is not full, an offered sample therefore waits at most 156 cycles
+for ``gyro_ready``. The first sample after a core reset starts the orientation
+at zero. Every later sample is integrated
 with the ``GYRO_SHIFT`` in force when it is accepted, so ``GYRO_CFG`` must be
 written before the second sample after a reset is offered. Section 3.1 of the
 specification gives the integration and the interpolation.
@@ -234,10 +240,10 @@ specification gives the integration and the interpolation.
 Entries are freed only when the last stripe of a frame ends. All entries older
 than that frame's guard entry are then freed, where the guard entry is the
 newest entry whose time is at or before the frame's first row readout time
-(``(time - t(0))`` as a 16-bit two's complement value is 0 or less). The
-reference frame of the next frame therefore keeps every sample it needs. The
-link partner must buffer the samples of up to one frame while the table is
-full.
+(``(time - t(0))`` as a 16-bit two's complement value is 0 or less). If no
+entry is at or before that time, none is freed. The reference frame of the
+next frame therefore keeps every sample it needs. The link partner must buffer
+the samples of up to one frame while the table is full.
 
 6.3 Frame coverage
 ------------------
@@ -261,7 +267,7 @@ cycles). An access ends with ``apb_pslverr`` = 1 and has no effect when:
   is written with a read, or the mesh window is read,
 * a write has ``apb_pstrb`` other than 4'b1111,
 * an idle-only register is written while ``STATUS.BUSY`` is 1,
-* a noise table entry is written with a value above 64,
+* a noise table entry is written with ``k`` (bits 6:0) above 64,
 * a mesh entry is written into the active half or into a loaded half, or a
   loaded bit is set for the active half or for a half already loaded,
 * the core is in reset, or has left reset and not yet resynchronized with the
@@ -331,7 +337,8 @@ Bits     Field            Meaning
 5        ``RESYNC``       the pixel input is discarding up to a frame start
 6        ``MARKER``       the band buffer waits for its marker beat
 15:8     ``GYRO_COUNT``   entries in the gyro table, 0 to 128 (bit 15 set at 128)
-21:16    ``STRIPE``       stripe in progress or next
+21:16    ``STRIPE``       stripe in progress or next, stepped when the last input pixel
+                          of a stripe is accepted, and 0 after the last stripe of a frame
 =======  ===============  ===============================================================
 
 7.4 Mesh and noise table
@@ -396,10 +403,12 @@ error and has no effect, until one such answer has been given with the request
 seen low again. A pending or new access that the APB side starts while it sees
 the reset state ends with ``apb_pslverr`` = 1 at once. An access that the core
 carried out just before the reset may end without an error, and its effect is
-then cleared by the reset. The core never carries out an access that ends with
-``apb_pslverr`` = 1. The first accesses in about seven ``pclk`` cycles after
-the reset ends may end with ``apb_pslverr`` = 1. A core reset pulse of any
-width has this effect, even one shorter than a ``pclk`` period.
+then cleared by the reset. A mesh entry written by such an access stays in the
+mesh memory. The core never carries out an access that ends with
+``apb_pslverr`` = 1. Accesses that complete within nine ``pclk`` cycles after
+the end of the reset may still end with ``apb_pslverr`` = 1, at every clock
+ratio that section 8.2 allows. A core reset pulse of any width has this
+effect, even one shorter than a ``pclk`` period.
 
 8.2 APB reset alone
 -------------------

@@ -134,7 +134,11 @@ Samples that arrive after a frame has started lie after the readout time of
 its last row, or the table is full and takes none, so they never change the
 rotations of that frame. This holds while every reference readout time lies at
 or before the readout time of the current frame's last row, which software
-ensures by giving each frame a later ``FRAME_TIME``.
+ensures by giving each frame a ``FRAME_TIME`` at or after the readout time of
+the previous frame's last row. The first frame after a core reset has
+reference times of zero, so the condition holds for it only while its last row
+reads out less than 2^15 ticks after zero. Otherwise its rotations may depend
+on when the samples arrived.
 
 The rotation of row ``y`` is the difference of the orientations, for each
 axis:
