@@ -74,7 +74,8 @@
       "+test=errors",
       "+test=residual",
       "+test=staging",
-      "+test=wide"
+      "+test=wide",
+      "+test=race"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1327,10 +1327,15 @@ from case files that the case generator writes with the reference model.
 Each pixel and block-motion record is compared in order, bit for bit, with
 its sideband bits. The reference DMA model returns each request after 256
 cycles and keeps its queue through a core reset. Every run checks the
-valid/ready rules of all six streams, the marker and row order of the fetch
-requests, that no transfer is accepted in reset, that ``apb_pready`` is low
-in the APB reset, and that ``apb_pslverr`` and ``apb_prdata`` are zero while
-``apb_pready`` is low. A watchdog ends a run after 40,000 cycles without
+valid/ready rules of all six streams and the marker and row order of the fetch
+requests. The bench passes each reset through a two-flop synchronizer model of
+its own. In every cycle in which the second stage reads the reset low, from
+the second edge that samples it low to the second that samples it high,
+``pix_in_tready``, ``ref_tready``, ``gyro_ready``, ``pix_out_tvalid``,
+``mv_valid`` and ``fetch_valid`` must be low in a core reset, and
+``apb_pready`` in an APB reset. From the first cycle of the first APB reset on,
+``apb_pslverr`` and ``apb_prdata`` must be zero in every ``pclk`` cycle in
+which ``apb_pready`` is low. A watchdog ends a run after 40,000 cycles without
 progress. The runs are listed in the following table.
 
 ==================  ============================================================  ===================
@@ -1387,6 +1392,11 @@ Run                 Content                                                     
                     ``ERRORS.PIX_SIDEBAND`` is set in the cycle of its
                     clearing write, and ``MESH_LOADED`` is written in the
                     cycle of a mesh swap.
+``race``            APB resets whose second sampling edge steps across the        R2, S4, S6
+                    answer of a read, a core reset that begins while a pixel, a
+                    gyro sample, an output pixel and a block-motion record are
+                    offered, then 24 frames bit-exact whose starts meet writes
+                    of ``FRAME_TIME`` or ``LINE_TIME``.
 ==================  ============================================================  ===================
 
 The collisions of ``wide`` are placed from the ports. A pixel with a wrong
@@ -1400,6 +1410,35 @@ access no longer sees. ``MESH_LOADED`` writes for the half that becomes
 active then go on that offset and the three after it, and writes for the
 half that becomes idle on the three after it. Every one of them must end
 with PSLVERR and leave the half unloaded.
+
+The races of ``race`` are placed from the ports as well. A read of ``ID``
+without a reset is answered on edge S + N, where S is its setup edge. Five
+reads follow, each on a setup edge an even number of ``pclk`` edges after the
+first, so that ``clk`` keeps its phase. ``presetn`` is low for three edges, and
+its second sampling edge steps from S + N - 3 to S + N + 1. The master holds
+each read up to that edge. The answer must be held back up to S + N - 1,
+where the answer register is loaded, and given from S + N on, and a read in
+the first cycle after each reset must return ``ID``. The core reset is raised
+while both pixel ports move in mid-row and a record waits on ``mv_ready``,
+which the bench holds low. The last gyro sample of the segment is first
+offered in the first cycle of the reset. All four offers must stand in the
+last cycle before the reset and in its first cycle.
+
+In the segment after the core reset the gyro samples lie 20 ticks apart and
+their rates change sign at every sample, so the orientation is the same at
+every time halfway between two samples. Every frame and row time lies
+halfway, so a frame gives the same output with the old and the new times,
+while a row whose rotation is formed before the samples that cover it gives
+another. The case generator checks both, and that every frame starts at or
+after the last row of the frame before it. Eight steps follow, at offsets A - 2
+to A + 5 counted as in ``wide``. In each, the first pixel of a frame is offered
+against a write of ``FRAME_TIME`` (80 ticks later, line time zero), the first
+pixel of the next frame against a write of ``LINE_TIME`` (from zero to 40
+ticks), and the times of a third frame are written in mid-frame. The table
+covers only the times before each write until 1,500 cycles after the offer,
+so a frame whose first pixel is taken earlier must have taken the old times.
+Over the offsets the frames must go from the old times to the new ones
+exactly once. They change between A + 1 and A + 2.
 
 The fill figure ``stripe_fill_cycles`` is the worst fill over the stripes of
 ``workload``, each measured on its 2,160 rows: the cycles from the later of
@@ -1525,29 +1564,46 @@ RTL, so that the unit idles at step 18, and must see a counterexample.
 13.4 Lockstep comparison with release 1.0
 -----------------------------------------
 
-Release 1.1 must keep the function of release 1.0 exactly, and equivalence
-only compares the current RTL with its own netlist. ``make lockstep`` therefore
-runs the release 1.0 RTL (commit ``e465d38``) beside the current RTL in one
-Verilator model under the unchanged testbench. The release RTL is taken from
+Release 1.1 keeps the function of release 1.0 except in the first cycle of a
+reset and at a frame start that meets a write of ``FRAME_TIME`` or
+``LINE_TIME``, where release 1.0 departs from the Copper-TNR Interface
+Description (sections 6.3 and 8). Equivalence only compares the current RTL
+with its own netlist. ``make lockstep`` therefore runs the release 1.0 RTL
+(commit ``e465d38``) beside the current RTL in one Verilator model under the
+current testbench. The release RTL is taken from
 the repository history at run time, and every module of each copy is given a
 prefix (``r10_`` and ``r11_``). A top named ``tnr`` drives both copies from the
 same inputs and the bench from the current copy. The SRAM models and the kit's
-clock gate cell are shared. All eleven runs of section 13.2 are made at a
-``clk`` period of 0.909 ns.
+clock gate cell are shared. All twelve runs of section 13.2 are made at a
+``clk`` period of 0.909 ns. ``race`` is compared up to its first frame start
+against a time write, because release 1.0 may start that frame with times
+that the gyro table does not cover.
 
 Every output port is compared with ``!==`` at each rising edge of its own
 clock, the APB response outputs at ``pclk`` and all others, ``scan_out``
 included, at ``clk``. The outputs of both designs are undefined before the
 first reset of their domain, so each domain is compared from the edge that
 follows four edges in a row sampling its reset low, and then to the end of the
-run, through every later reset. A difference prints a ``LOCKSTEP MISMATCH`` line and raises
-an error. A run passes with ``BENCH PASS``, no mismatch, and compared cycles in
-both domains, and the workload must print 19,075 ns, 255,762 ns and 1,747
-cycles as its window and fill figures. ``make lockstep-negative`` inverts bit 0
-of the output pixel register in the current copy, and passes only if the
-comparison reports it in ``workload``. Both targets are part of ``make test``.
+run, through every later reset. Release 1.0 clears its port registers one
+edge after the documented reset begins. The first cycle of a reset is the
+first in which the second stage of a two-flop synchronizer model reads it
+low. In that cycle ``pix_in_tready``, ``gyro_ready``, ``pix_out_tvalid`` and
+``mv_valid`` may differ where the current value is 0, and ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` where all three current values are 0. Such
+a difference prints a ``LOCKSTEP ALLOWED`` line and is counted apart. Any
+other difference prints a ``LOCKSTEP MISMATCH`` line and raises an error. A run
+passes with ``BENCH PASS``, no mismatch, and compared cycles in both domains,
+and the workload must print 19,075 ns, 255,762 ns and 1,747 cycles as its
+window and fill figures. ``make lockstep`` also compares ``core_reset`` with
+the two designs trading places, so that release 1.0's ports are judged as the
+current ones, and fails unless the allowance refuses them all.
+``make lockstep-negative`` inverts bit 0 of the output pixel register in the
+current copy, and passes only if the comparison reports it in ``workload``.
+Both targets are part of ``make test``. The twelve runs give no mismatch and
+14 allowed differences, two in ``core_reset``, four in ``apb_reset``, two in
+``short_reset`` and six in ``race``.
 
-The comparison covers only what reaches the ports within the locked runs.
+The comparison covers only what reaches the ports within the runs.
 ``test_mode`` and ``scan_en`` are held low, so the test enables of the clock
 gates and the scan paths are not compared. Verilator holds two states and
 starts every register at zero, so an unknown value after power-up is left to

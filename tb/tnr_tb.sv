@@ -203,9 +203,11 @@ module tnr_tb;
   // Reset tracking
   // ===========================================================================
 
-  // Outputs are judged only once four clk edges have sampled the reset, which
-  // leaves one edge of slack beyond the two-flop synchronizer and its first
-  // synchronous-reset edge.
+  // Bit 1 of the samples is the second stage of a two-flop synchronizer, so
+  // a domain is in reset while it is low, from the second edge that samples
+  // the reset low to the second that samples it high. Outputs are judged in
+  // every such cycle. The sources and sinks restart once four edges have
+  // sampled the reset low.
   logic [3:0] core_reset_samples = 4'b1111;
   logic [3:0] apb_reset_samples  = 4'b1111;
   logic       core_started       = 1'b0;
@@ -229,10 +231,13 @@ module tnr_tb;
   wire core_reset_settled = core_reset_samples == 4'b0000;
   wire core_reset_window  = core_reset_samples != 4'b1111 || !rst_n;
   wire core_checks_on     = core_started;
-  wire apb_reset_settled  = apb_reset_samples == 4'b0000;
+  wire core_in_reset      = !core_reset_samples[1];
+  wire core_reset_begins  = core_reset_samples[1:0] == 2'b10;
+  wire apb_in_reset       = !apb_reset_samples[1];
+  wire apb_reset_begins   = apb_reset_samples[1:0] == 2'b10;
 
   always @(posedge pclk) begin
-    if (apb_reset_settled && apb_pready)
+    if (apb_in_reset && apb_pready)
       fail("apb_pready high while the APB side is in reset");
     if (apb_started && presetn && $isunknown({apb_pready, apb_pready ? apb_pslverr : 1'b0}))
       fail("apb_pready or apb_pslverr unknown");
@@ -240,7 +245,7 @@ module tnr_tb;
 
   // Response outputs rest at zero
   always @(negedge pclk)
-    if (apb_started && !apb_pready && (apb_pslverr !== 1'b0 || apb_prdata !== 32'd0))
+    if ((apb_started || apb_in_reset) && !apb_pready && (apb_pslverr !== 1'b0 || apb_prdata !== 32'd0))
       fail($sformatf("apb_pslverr %b and apb_prdata %h while apb_pready is low", apb_pslverr, apb_prdata));
 
   // ===========================================================================
@@ -249,32 +254,32 @@ module tnr_tb;
 
   tnr_tb_stream_check #(.NAME("pix_in"), .WIDTH(19), .BLOCK_SENDS(1'b0)) u_check_pix_in (
     .clk (clk), .checks_on (core_checks_on), .reset_window (core_reset_window),
-    .reset_settled (core_reset_settled), .valid (pix_in_tvalid), .ready (pix_in_tready),
+    .in_reset (core_in_reset), .valid (pix_in_tvalid), .ready (pix_in_tready),
     .data ({pix_in_tlast, pix_in_tuser, pix_in_tdata}), .cycle (cycle), .errors (check_errors[0]));
 
   tnr_tb_stream_check #(.NAME("pix_out"), .WIDTH(19), .BLOCK_SENDS(1'b1)) u_check_pix_out (
     .clk (clk), .checks_on (core_checks_on), .reset_window (core_reset_window),
-    .reset_settled (core_reset_settled), .valid (pix_out_tvalid), .ready (pix_out_tready),
+    .in_reset (core_in_reset), .valid (pix_out_tvalid), .ready (pix_out_tready),
     .data ({pix_out_tlast, pix_out_tuser, pix_out_tdata}), .cycle (cycle), .errors (check_errors[1]));
 
   tnr_tb_stream_check #(.NAME("mv"), .WIDTH(32), .BLOCK_SENDS(1'b1)) u_check_mv (
     .clk (clk), .checks_on (core_checks_on), .reset_window (core_reset_window),
-    .reset_settled (core_reset_settled), .valid (mv_valid), .ready (mv_ready),
+    .in_reset (core_in_reset), .valid (mv_valid), .ready (mv_ready),
     .data (mv_data), .cycle (cycle), .errors (check_errors[2]));
 
   tnr_tb_stream_check #(.NAME("ref"), .WIDTH(66), .BLOCK_SENDS(1'b0)) u_check_ref (
     .clk (clk), .checks_on (core_checks_on), .reset_window (core_reset_window),
-    .reset_settled (core_reset_settled), .valid (ref_tvalid), .ready (ref_tready),
+    .in_reset (core_in_reset), .valid (ref_tvalid), .ready (ref_tready),
     .data ({ref_tuser, ref_tlast, ref_tdata}), .cycle (cycle), .errors (check_errors[3]));
 
   tnr_tb_stream_check #(.NAME("fetch"), .WIDTH(32), .BLOCK_SENDS(1'b1)) u_check_fetch (
     .clk (clk), .checks_on (core_checks_on), .reset_window (core_reset_window),
-    .reset_settled (core_reset_settled), .valid (fetch_valid), .ready (fetch_ready),
+    .in_reset (core_in_reset), .valid (fetch_valid), .ready (fetch_ready),
     .data (fetch_data), .cycle (cycle), .errors (check_errors[4]));
 
   tnr_tb_stream_check #(.NAME("gyro"), .WIDTH(64), .BLOCK_SENDS(1'b0)) u_check_gyro (
     .clk (clk), .checks_on (core_checks_on), .reset_window (core_reset_window),
-    .reset_settled (core_reset_settled), .valid (gyro_valid), .ready (gyro_ready),
+    .in_reset (core_in_reset), .valid (gyro_valid), .ready (gyro_ready),
     .data (gyro_data), .cycle (cycle), .errors (check_errors[5]));
 
   // ===========================================================================
@@ -612,6 +617,7 @@ module tnr_tb;
   int mv_end     = 0;
   int mv_stall   = 0;
   int mv_checked = 0;
+  bit mv_hold    = 1'b0;
 
   always @(posedge clk) begin
     if (core_reset_settled) begin
@@ -636,7 +642,7 @@ module tnr_tb;
     end
 
     mv_stall = long_stall(mv_stall);
-    mv_ready <= mv_stall == 0 && !chance(mv_stall_pct);
+    mv_ready <= mv_stall == 0 && !mv_hold && !chance(mv_stall_pct);
   end
 
   // ===========================================================================
@@ -816,12 +822,22 @@ module tnr_tb;
   int gyro_held      = 0;
   int gyro_not_ready = 0;
 
+  // Samples from gyro_stop on are held back. With gyro_reset_offer set, the
+  // next one is first offered in the first cycle of a core reset.
+  int gyro_stop        = GYRO_NEVER;
+  bit gyro_reset_offer = 1'b0;
+
   always @(posedge clk) begin
     automatic bit sent = gyro_valid && gyro_ready;
 
     if (sent) begin
       gyro_sent++;
       gyro_pos++;
+    end
+
+    if (gyro_reset_offer && core_reset_begins) begin
+      gyro_stop        = gyro_pos + 1;
+      gyro_reset_offer = 1'b0;
     end
 
     // A core reset restarts the list of the next segment. Only its first
@@ -834,7 +850,7 @@ module tnr_tb;
     end
 
     if (!gyro_valid || sent || core_reset_settled) begin
-      if (gyro_pos < gyro_end && !chance(gyro_gap_pct)
+      if (gyro_pos < gyro_end && gyro_pos < gyro_stop && !chance(gyro_gap_pct)
           && (!gyro_timed || gyro_mem[gyro_pos][95:64] == 0
               || cycle >= gyro_base + int'(gyro_mem[gyro_pos][95:64]))) begin
         gyro_valid <= 1'b1;
@@ -1168,8 +1184,12 @@ module tnr_tb;
   // Staged registers of frame f are written once frame f - 1 is under way
   int staged_delay_pixels = 0;
 
+  bit staged_by_run = 1'b0;
+
   task automatic staged_writer(input int seg, input int my_gen);
     int first = seg_first_frame[seg];
+    if (staged_by_run)
+      return;
     for (int f = first + 1; f < first + seg_frames[seg]; f++) begin
       while (frame_in_first[f - 1] < 0 || src_accepted < 1)
         wait_pclk(4);
@@ -1874,6 +1894,277 @@ module tnr_tb;
   endtask
 
   // ===========================================================================
+  // Races
+  // ===========================================================================
+
+  localparam int RACE_LEADS        = 5;
+  localparam int RACE_STEPS        = 8;
+  localparam int RACE_FIRST_OFFSET = -2;
+  localparam int RACE_RELEASE      = 1500;
+
+  // Read of ID with presetn falling 1.1 ns after edge S + lead, where S is
+  // the setup edge, or with no reset for a negative lead. The master holds
+  // the access up to the second edge that samples presetn low, as a master
+  // outside the APB reset would. Returns the edge after S that saw the
+  // answer, or -1.
+  real apb_setup_ns = 0.0;
+
+  task automatic apb_held_read(input int lead, output int answer);
+    answer = -1;
+    fork
+      begin
+        int edges = 0;
+        @(posedge pclk);
+        apb_setup_ns = $realtime;
+        apb_psel    <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite  <= 1'b0;
+        apb_paddr   <= ID;
+        apb_pwdata  <= $urandom;
+        apb_pstrb   <= 4'b0000;
+        apb_pprot   <= 3'($urandom);
+        apb_accesses++;
+        @(posedge pclk);
+        edges = 1;
+        apb_penable <= 1'b1;
+        forever begin
+          @(posedge pclk);
+          edges++;
+          if (apb_pready) begin
+            answer = edges;
+            if (apb_pslverr || apb_prdata !== ID_VALUE)
+              fail($sformatf("apb race: read of ID gave %h with PSLVERR %b", apb_prdata, apb_pslverr));
+            break;
+          end
+          if (apb_reset_begins || edges > APB_WAIT_MAX)
+            break;
+        end
+        apb_psel    <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+      if (lead >= 0) begin
+        wait_pclk(lead + 1);
+        #1.1;
+        presetn = 1'b0;
+        wait_pclk(3);
+        #1.1;
+        presetn = 1'b1;
+        apb_reset_end_ns = $realtime;
+      end
+    join
+    if (answer < 0 && lead < 0)
+      fail("apb race: read of ID without a reset hangs");
+  endtask
+
+  // An access without reset gives the answer edge S + N, whose register is
+  // loaded at S + N - 1. Resets follow whose second sampling edge steps from
+  // S + N - 3 to S + N + 1, each on a setup edge an even number of pclk
+  // edges from the first, so that clk keeps its phase. Every reset up to the
+  // one on S + N - 1 must hold the answer back and every later one find it
+  // given, so that the one on S + N - 1 falls on the answer.
+  task automatic apb_reset_race();
+    real         first_ns, elapsed;
+    int          answer, lead, got;
+    bit          held [RACE_LEADS];
+    logic [31:0] rdata;
+    bit          error, done;
+
+    apb_lock();
+    wait_pclk(8);
+    apb_held_read(-1, answer);
+    first_ns = apb_setup_ns;
+    $display("apb race: read of ID answered on edge S+%0d", answer);
+
+    for (int trial = 0; trial < RACE_LEADS; trial++) begin
+      lead = answer - 5 + trial;
+      wait_pclk(8);
+      elapsed = ($realtime - first_ns) / PCLK_PERIOD;
+      if (($rtoi(elapsed + 0.5) + 1) % 2 != 0)
+        wait_pclk(1);
+      apb_held_read(lead, got);
+      held[trial] = got < 0;
+      $display("apb race: second reset edge on S+%0d: %s", lead + 2,
+               choose(held[trial], "answer held back", "answered before the reset"));
+      if (held[trial] != (lead + 2 <= answer - 1))
+        fail($sformatf("apb race: with the second reset edge on S+%0d the answer was %s", lead + 2,
+                       choose(held[trial], "held back", "given")));
+
+      // Access in the first cycle after the reset
+      wait_pclk(1);
+      apb_cycle(1'b0, ID, 32'd0, 4'h0, rdata, error, done);
+      check_apb_recovery();
+      if (!done || error || rdata !== ID_VALUE)
+        fail($sformatf("apb race: first access after the APB reset gave %h with PSLVERR %b", rdata, error));
+    end
+    apb_unlock();
+  endtask
+
+  // Port state in the last cycle before a core reset, {pix_in transfer,
+  // gyro_ready, pix_out transfer, mv_valid}, and the offers in its first
+  // cycle, {pix_in_tvalid, gyro_valid, pix_out_tready, mv_ready low}
+  logic [3:0] before_reset = '0;
+  logic [3:0] first_reset_cycle = '0;
+
+  always @(posedge clk) begin
+    if (core_reset_begins)
+      before_reset <= {pix_in_tvalid && pix_in_tready, gyro_ready, pix_out_tvalid && pix_out_tready, mv_valid};
+    if (core_reset_samples[2:1] == 2'b10)
+      first_reset_cycle <= {pix_in_tvalid, gyro_valid, pix_out_tready, !mv_ready};
+  end
+
+  // Core reset in mid-row on both pixel ports, with a record held by
+  // mv_ready and the last sample offered from the first cycle of the reset
+  task automatic core_reset_race(input int target);
+    int waits = 0;
+
+    mv_hold = 1'b1;
+    while (!mv_valid || !(pix_in_tvalid && pix_in_tready && pix_out_tvalid && pix_out_tready)
+           || src_pos % 128 > 96 || out_pos % 128 > 96 || gyro_pos < gyro_stop || gyro_valid) begin
+      @(posedge clk);
+      if (++waits > STALL_LIMIT) begin
+        fail("core race: both pixel ports never moved with a record held");
+        return;
+      end
+    end
+    $display("core race: reset at cycle %0d, input pixel %0d, output pixel %0d, record %0d held", cycle,
+             src_pos, out_pos, mv_pos);
+
+    src_discard_end = src_pos + 150;
+    src_end         = src_discard_end;
+    src_jump_pos    = seg_first_frame[target] * frame_pixels;
+    src_jump_end    = src_jump_pos + seg_frames[target] * frame_pixels;
+    src_jump        = 1'b1;
+    gyro_reset_offer = 1'b1;
+    core_reset(10, target);
+    mv_hold = 1'b0;
+    if (before_reset != 4'b1111 || first_reset_cycle != 4'b1111)
+      fail($sformatf("core race: ports %b before the reset and offers %b in its first cycle, all must be 1",
+                     before_reset, first_reset_cycle));
+  endtask
+
+  // Index after the first sample of a segment at or after the last row of a
+  // frame with these times
+  function automatic int gyro_cover(input int seg, input int frame_time, input int line_time);
+    logic [15:0] last = 16'(frame_time + (((height - 1) * line_time) >> 8));
+    for (int i = seg_gyro_first[seg]; i < seg_gyro_first[seg] + seg_gyro_count[seg]; i++) begin
+      logic [15:0] after = gyro_mem[i][63:48] - last;
+      if (!after[15])
+        return i + 1;
+    end
+    return seg_gyro_first[seg] + seg_gyro_count[seg];
+  endfunction
+
+  // The first pixel of a frame offered on edge A + offset against a write
+  // of FRAME_TIME or LINE_TIME, while the table covers the times before the
+  // write only. The samples for the new times are released RACE_RELEASE
+  // cycles after the offer, so a frame that starts before then must have
+  // taken the old times, and the outputs show it.
+  int race_frame_time = 0;
+  int race_line_time  = 0;
+  int race_loaded     = 0;
+
+  // Set at the first such write. The lockstep comparison with release 1.0
+  // ends there, because release 1.0 may take the new times uncovered.
+  bit time_race_begun = 1'b0;
+
+  task automatic time_race(input int seg, input int frame, input logic [11:0] address, input int offset,
+                           output bit waited);
+    int          global = seg_first_frame[seg] + frame;
+    int          first  = global * frame_pixels;
+    int          value  = frame_word(global, address == FRAME_TIME ? 0 : 1);
+    int          release_cycle;
+    logic [31:0] rdata;
+    bit          error;
+
+    src_hold_at = first;
+    while (src_pos != first || pix_in_tvalid || out_pos < first || mv_pos < global * frame_records
+           || loaded_writes - race_loaded <= 2 * frame || gyro_pos < gyro_stop || gyro_valid) begin
+      @(posedge clk);
+      if (cycle - progress_cycle > STALL_LIMIT) begin
+        fail($sformatf("time race: frame %0d never became ready to start", frame));
+        finish_run();
+      end
+    end
+    wait_clk(64);
+    time_race_begun = 1'b1;
+    timed_access(1'b1, address, value, offset, 3'b000, rdata, error);
+    if (error)
+      fail($sformatf("time race: write of %h to %h ended with PSLVERR", value, address));
+    if (timed_driven != timed_edge)
+      fail($sformatf("time race: first pixel of frame %0d offered on edge %0d, not %0d", frame, timed_driven,
+                     timed_edge));
+    if (address == FRAME_TIME)
+      race_frame_time = value;
+    else
+      race_line_time = value;
+
+    wait_clk(timed_driven + RACE_RELEASE - cycle);
+    release_cycle = cycle;
+    gyro_stop     = gyro_cover(seg, race_frame_time, race_line_time);
+    while (frame_in_first[global] < 0) begin
+      @(posedge clk);
+      if (cycle - progress_cycle > STALL_LIMIT) begin
+        fail($sformatf("time race: frame %0d never started", frame));
+        finish_run();
+      end
+    end
+    waited = frame_in_first[global] >= release_cycle;
+    $display("time race: %s write, first pixel of frame %0d at %s: taken %0d cycles after the offer, %s",
+             choose(address == FRAME_TIME, "FRAME_TIME", "LINE_TIME"), global, edge_name(offset),
+             frame_in_first[global] - timed_driven, choose(waited, "new times", "old times"));
+  endtask
+
+  // Over the offsets the frames must go from the old times to the new ones
+  task automatic race_outcomes(input string name, input bit waited [RACE_STEPS]);
+    int changes = 0;
+    for (int k = 1; k < RACE_STEPS; k++)
+      if (waited[k] != waited[k - 1])
+        changes++;
+    if (changes != 1 || waited[0])
+      fail($sformatf("time race: %s writes do not step across the frame start", name));
+  endtask
+
+  task automatic run_race();
+    bit frame_waited [RACE_STEPS];
+    bit line_waited  [RACE_STEPS];
+
+    apb_reset_race();
+
+    // Segment 0 keeps its last sample for the core reset
+    gyro_stop = seg_gyro_first[0] + seg_gyro_count[0] - 1;
+    start_segment(0);
+    core_reset_race(1);
+
+    // Segment 1: times stepped across the frame starts
+    race_frame_time = frame_word(seg_first_frame[1], 0);
+    race_line_time  = frame_word(seg_first_frame[1], 1);
+    gyro_stop       = gyro_cover(1, race_frame_time, race_line_time);
+    staged_by_run   = 1'b1;
+    race_loaded     = loaded_writes;
+    wait_core_out_of_reset();
+    start_segment(1, 1'b0);
+    for (int k = 0; k < RACE_STEPS; k++) begin
+      time_race(1, 3 * k + 1, FRAME_TIME, RACE_FIRST_OFFSET + k, frame_waited[k]);
+      time_race(1, 3 * k + 2, LINE_TIME, RACE_FIRST_OFFSET + k, line_waited[k]);
+
+      // Times of the next frame, written once this one has started
+      if (k < RACE_STEPS - 1) begin
+        race_frame_time = frame_word(seg_first_frame[1] + 3 * k + 3, 0);
+        race_line_time  = frame_word(seg_first_frame[1] + 3 * k + 3, 1);
+        reg_write(FRAME_TIME, race_frame_time);
+        reg_write(LINE_TIME, race_line_time);
+        gyro_stop = gyro_cover(1, race_frame_time, race_line_time);
+      end
+    end
+    race_outcomes("FRAME_TIME", frame_waited);
+    race_outcomes("LINE_TIME", line_waited);
+
+    wait_segment(1);
+    end_checks();
+    stripe_report(1'b0);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
 
@@ -1907,6 +2198,7 @@ module tnr_tb;
       "residual":     run_residual();
       "staging":      run_staging();
       "wide":         run_wide();
+      "race":         run_race();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -12,7 +12,7 @@ module tnr_tb_stream_check #(
   input  wire logic             clk,
   input  wire logic             checks_on,
   input  wire logic             reset_window,
-  input  wire logic             reset_settled,
+  input  wire logic             in_reset,
   input  wire logic             valid,
   input  wire logic             ready,
   input  wire logic [WIDTH-1:0] data,
@@ -45,7 +45,7 @@ module tnr_tb_stream_check #(
     end
 
     // Quiet while the core is in reset
-    if (checks_on && reset_settled) begin
+    if (in_reset) begin
       if (valid && ready)
         report("transfer while the core is in reset");
       else if (BLOCK_SENDS && valid)

@@ -145,11 +145,12 @@ def gyro_samples(first_time, count, spacing, rates, jitter=0, seed=0, release=No
     return samples
 
 
-def check_coverage(state, config, frame):
+def check_coverage(state, config, frame, held=None):
     """The frame must start on a sample at or after its last row, not on a full table.
 
     The block may hold only the samples up to that one when the frame starts,
-    so the rotations from that shorter table must equal those of the full one.
+    or up to the one at or after time held, so the rotations from that shorter
+    table must equal those of the full one.
     """
     state.fill_table(config.GYRO_SHIFT)
     last = model.readout_time(frame.frame_time, frame.line_time, config.HEIGHT - 1)
@@ -158,6 +159,9 @@ def check_coverage(state, config, frame):
                   if model.s16(entry.time - last) >= 0), None)
     if cover is None:
         raise SystemExit(f"gyro samples do not cover time {last}: table of {state.gyro.count}")
+    if held is not None:
+        cover = max(cover, next((index for index, entry in enumerate(entries)
+                                 if model.s16(entry.time - held) >= 0), cover))
 
     times = copy.deepcopy(state.times)
     times.start_frame(frame.frame_time, frame.line_time, frame.shift)
@@ -461,8 +465,101 @@ def wide():
     return Case("wide", config, [Segment(frames, samples)])
 
 
+def race_outputs(config, segment, times):
+    """Outputs and records of a segment whose frames take the given times."""
+    state = model.ModelState()
+    state.offer([sample for _, sample in segment.samples])
+    previous = None
+    held = None
+    results = []
+    for frame, (frame_time, line_time) in zip(segment.frames, times):
+        frame = copy.copy(frame)
+        frame.frame_time, frame.line_time = frame_time, line_time
+        reference = frame.reference if frame.reference is not None else previous
+        check_coverage(state, config, frame, held)
+        held = model.readout_time(frame_time, line_time, config.HEIGHT - 1)
+        result = model.process_frame(config, state, frame.current, reference, frame.meshes,
+                                     frame_time, line_time, frame.shift)
+        results.append((result.output, result.records))
+        previous = result.output
+    return results
+
+
+def race():
+    # Segment 0 is cut by a core reset in mid-stripe. In segment 1 frame
+    # starts meet writes of FRAME_TIME or LINE_TIME and may take the old or
+    # the new times. The rates change sign at every sample, so the orientation
+    # is the same at every time halfway between two samples. Every row of
+    # both choices lies halfway, so each frame gives one output either way,
+    # while a row formed before the samples that cover it gives another.
+    config = small_config()
+    scene = Scene(config.width, config.HEIGHT, 121)
+    cut = small_segment(config, scene, 122, 1, 3000)
+
+    # Each step is a FRAME_TIME race, a LINE_TIME race and, but for the last,
+    # a frame whose times are written in mid-frame. A FRAME_TIME race that
+    # keeps the old time then still starts at or after the last row of the
+    # frame before it.
+    steps, spacing, first_sample = 8, 20, 2000
+    line = 40 * 256
+    start = first_sample + 3 * spacing + spacing // 2
+    times = [(start, 0)]
+    old_times = [None]
+    for step in range(steps):
+        times += [(start + 80, 0), (start + 80, line)]
+        old_times += [(start, 0), (start + 80, 0)]
+        start += 80 + 680
+        if step < steps - 1:
+            times.append((start, 0))
+            old_times.append(None)
+
+    images = moving_frames(config, scene, [(f % 3 - 1, f % 2) for f in range(len(times) + 1)], 8, 123)
+    frames = [Frame(images[f + 1], [lens(16, 0.2 + 0.05 * (f % 4)), lens(16, -0.15)], frame_time,
+                    frame_line, 1, images[0] if f == 0 else None)
+              for f, (frame_time, frame_line) in enumerate(times)]
+    last = model.readout_time(*times[-1], config.HEIGHT - 1)
+    count = (last - first_sample) // spacing + 2
+    samples = gyro_samples(first_sample, count, spacing,
+                           lambda i: (400, 800, 1600) if i % 2 else (-400, -800, -1600))
+    chain = Segment(frames, samples)
+    races = [f for f in range(len(times)) if old_times[f] is not None]
+
+    # A start with the new times on a table that covers only the old ones
+    # must give row 0 or 1 another rotation, or the run could not see it.
+    table = model.GyroTable(len(samples))
+    for _, sample in samples:
+        table.push(sample, config.GYRO_SHIFT)
+    for f in races:
+        old_last = model.readout_time(*old_times[f], config.HEIGHT - 1)
+        short = copy.deepcopy(table)
+        short.entries = [entry for entry in table.entries if model.s16(entry.time - old_last) < spacing]
+        current = model.FrameTimes()
+        current.start_frame(*times[f - 1])
+        current.start_frame(*times[f])
+        if all(model.rotation(short, current, y) == model.rotation(table, current, y) for y in (0, 1)):
+            raise SystemExit(f"race: frame {f} started early would not change rows 0 and 1")
+
+    # Every pair of consecutive choices must give the same frames, and every
+    # frame must start at or after the last row of the frame before it
+    expected = race_outputs(config, chain, times)
+    for pattern in ((1, 1), (0, 1), (1, 0)):
+        chosen = list(times)
+        for number, f in enumerate(races):
+            if pattern[number % 2]:
+                chosen[f] = old_times[f]
+        for f in range(1, len(chosen)):
+            previous_last = model.readout_time(*chosen[f - 1], config.HEIGHT - 1)
+            if model.s16(chosen[f][0] - previous_last) < 0:
+                raise SystemExit(f"race: frame {f} starts before the last row of frame {f - 1}")
+        if race_outputs(config, chain, chosen) != expected:
+            raise SystemExit(f"race: frames depend on the choice of times (pattern {pattern})")
+
+    return Case("race", config, [cut, chain],
+                [f"segment 1: {len(times)} frames, {len(races)} of which take the times before or after a write"])
+
+
 CASES = [workload, backpressure, edges, core_reset, apb_reset, short_reset, starvation,
-         errors, residual, staging, wide]
+         errors, residual, staging, wide, race]
 
 
 def main():

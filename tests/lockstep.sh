@@ -18,9 +18,9 @@ fi
 release_commit=e465d38
 period_ns=0.909
 cases=tests/cases
-build=build/lockstep
+build=${LOCKSTEP_BUILD:-build/lockstep}
 if [ $negative = 1 ]; then
-  build=build/lockstep-negative
+  build=$build-negative
 fi
 started=$(date +%s)
 
@@ -168,7 +168,9 @@ echo "built in $(($(date +%s) - build_start)) s"
 # in a row sampling rst_n low, and the APB outputs from the pclk edge that
 # follows four pclk edges sampling presetn low. Both designs' outputs are
 # undefined until then. From there every edge is compared to the end of the
-# run, later resets included.
+# run, later resets included, except that race ends where its frame starts
+# meet writes of the frame times. Differences in the first cycle of a reset
+# that the current RTL's reset gating explains are counted as allowed.
 #
 # A run passes with BENCH PASS, no error line, the comparison's closing count
 # and no mismatch in a nonzero number of cycles of both clocks. The error
@@ -178,6 +180,7 @@ caught=0
 total_core=0
 total_apb=0
 total_mismatches=0
+total_allowed=0
 for test in "${tests[@]}"; do
   log=$build/$test.log
   start=$(date +%s.%N)
@@ -191,9 +194,9 @@ for test in "${tests[@]}"; do
   if [ $status = 124 ]; then
     verdict=timeout
   fi
-  counts=$(sed -n -E 's/^LOCKSTEP COMPARED clk_cycles ([0-9]+) pclk_cycles ([0-9]+) mismatches ([0-9]+)$/\1 \2 \3/p' "$log")
+  counts=$(sed -n -E 's/^LOCKSTEP COMPARED clk_cycles ([0-9]+) pclk_cycles ([0-9]+) mismatches ([0-9]+) allowed ([0-9]+)$/\1 \2 \3 \4/p' "$log")
   lines=$(grep -c "^LOCKSTEP MISMATCH" "$log" || true)
-  read -r core_cycles apb_cycles mismatches <<< "${counts:-0 0 -1}"
+  read -r core_cycles apb_cycles mismatches allowed <<< "${counts:-0 0 -1 -1}"
 
   result=pass
   if [ "$verdict" != "BENCH PASS" ] || [ $status != 0 ] || grep -q -E "%Error|^ERROR" "$log" \
@@ -209,10 +212,12 @@ for test in "${tests[@]}"; do
     total_core=$((total_core + core_cycles))
     total_apb=$((total_apb + apb_cycles))
     total_mismatches=$((total_mismatches + mismatches))
+    total_allowed=$((total_allowed + allowed))
   fi
-  printf "%-13s %-4s %-10s %9d clk %7d pclk %9s mismatches %7.2f s\n" \
-    "$test" "$result" "$verdict" "$core_cycles" "$apb_cycles" "${counts:+$mismatches}" "$seconds"
+  printf "%-13s %-4s %-10s %9d clk %7d pclk %9s mismatches %5s allowed %7.2f s\n" \
+    "$test" "$result" "$verdict" "$core_cycles" "$apb_cycles" "${counts:+$mismatches}" "${counts:+$allowed}" "$seconds"
   grep -m 5 -E "^LOCKSTEP MISMATCH|%Error|^ERROR" "$log" | sed 's/^/    /' || true
+  grep -E "^LOCKSTEP (PORT|END)" "$log" | sed 's/^/    /' || true
   if [ -z "$counts" ]; then
     echo "    no LOCKSTEP COMPARED line, so the run did not finish"
   fi
@@ -230,10 +235,32 @@ for test in "${tests[@]}"; do
 done
 
 # ----------------------------------------------------------------------------
+# Allowance on a bad input
+# ----------------------------------------------------------------------------
+# core_reset is compared once more with the two designs trading places, so
+# that release 1.0's ports, high in the first cycle of each core reset, are
+# judged as the current RTL's. The allowance must refuse every one of them.
+if [ $negative = 0 ]; then
+  log=$build/core_reset-swapped.log
+  timeout 600 "$build/obj/tnr_tb" +test=core_reset "+cases=$cases" "+period_ns=$period_ns" \
+    +verilator+error+limit+1000000 +lockstep_swap > "$log" 2>&1 || true
+  counts=$(sed -n -E 's/^LOCKSTEP COMPARED .* mismatches ([0-9]+) allowed ([0-9]+)$/\1 \2/p' "$log")
+  read -r mismatches allowed <<< "${counts:-0 -1}"
+  refused=$(grep -c -E "^LOCKSTEP PORT (pix_in_tready|pix_out_tvalid|mv_valid|gyro_ready) mismatches [1-9]" "$log" || true)
+  if [ "$refused" = 0 ] || [ "$allowed" != 0 ] || [ "$mismatches" = 0 ]; then
+    echo "core_reset with the designs swapped: ${mismatches} mismatches, ${allowed} allowed, so the allowance took release 1.0's ports"
+    failed=1
+  else
+    echo "core_reset with the designs swapped: ${mismatches} mismatches, none allowed, as required"
+  fi
+  grep -E "^LOCKSTEP PORT" "$log" | sed 's/^/    /' || true
+fi
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 seconds=$(($(date +%s) - started))
-summary="${#tests[@]} runs, $total_core clk and $total_apb pclk cycles compared, $total_mismatches mismatches, $seconds s"
+summary="${#tests[@]} runs, $total_core clk and $total_apb pclk cycles compared, $total_mismatches mismatches, $total_allowed allowed differences, $seconds s"
 if [ $negative = 1 ]; then
   if [ $caught = 1 ]; then
     echo "LOCKSTEP NEGATIVE PASS: the changed register was reported ($summary)"

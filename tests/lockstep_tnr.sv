@@ -191,16 +191,40 @@ module tnr #(
   longint core_cycles = 0;
   longint apb_cycles  = 0;
   longint mismatches  = 0;
+  longint allowed     = 0;
+  longint port_mismatches [string];
 
-  // Unknown bits must match exactly, so the comparison uses !==.
-  task automatic compare(input string port, input logic [31:0] current_value, input logic [31:0] release_value);
-    if (current_value !== release_value) begin
-      mismatches++;
-      if (mismatches <= PRINT_LIMIT)
-        $display("LOCKSTEP MISMATCH %0.3fns %s new=%0h release=%0h", $realtime, port, current_value, release_value);
-      if (mismatches == 1)
-        $error("lockstep: %s of the current RTL differs from release 1.0", port);
+  // With +lockstep_swap the two designs trade places in the comparison
+  // only, so that release 1.0 is judged as the current RTL.
+  bit swap = 1'b0;
+
+  initial
+    swap = $test$plusargs("lockstep_swap");
+
+  // Unknown bits must match exactly, so the comparison uses !==. A difference
+  // where may_differ is set and the current value is zero is counted apart.
+  task automatic compare(input string port, input logic [31:0] current_value, input logic [31:0] release_value, bit may_differ = 1'b0);
+    if (swap) begin
+      automatic logic [31:0] value = current_value;
+      current_value = release_value;
+      release_value = value;
     end
+    if (current_value === release_value)
+      return;
+    if (may_differ && current_value === 32'd0) begin
+      allowed++;
+      if (allowed <= PRINT_LIMIT)
+        $display("LOCKSTEP ALLOWED %0.3fns %s new=%0h release=%0h", $realtime, port, current_value, release_value);
+      return;
+    end
+    mismatches++;
+    if (!port_mismatches.exists(port))
+      port_mismatches[port] = 0;
+    port_mismatches[port]++;
+    if (mismatches <= PRINT_LIMIT)
+      $display("LOCKSTEP MISMATCH %0.3fns %s new=%0h release=%0h", $realtime, port, current_value, release_value);
+    if (mismatches == 1)
+      $error("lockstep: %s of the current RTL differs from release 1.0", port);
   endtask
 
   // Before its first reset a domain's outputs are undefined in both designs.
@@ -213,25 +237,47 @@ module tnr #(
   logic       core_compare       = 1'b0;
   logic       apb_compare        = 1'b0;
 
+  // The first cycle of a reset is the first in which the second stage of a
+  // two-flop synchronizer reads it low, and the edge after it judges it.
+  // Release 1.0 clears its port registers only at that edge, while the
+  // current RTL holds them low for the whole cycle. In that cycle the ports
+  // below may differ where the current value is low, and the APB response
+  // where the current one is all zero.
+  wire core_first_cycle = core_reset_samples[2:1] == 2'b10;
+  wire apb_first_cycle  = apb_reset_samples[2:1] == 2'b10;
+  wire apb_at_rest      = (swap ? {release_apb_pready, release_apb_pslverr, release_apb_prdata}
+                                : {apb_pready, apb_pslverr, apb_prdata}) == '0;
+
+  // The run race starts frames against writes of FRAME_TIME and LINE_TIME,
+  // which release 1.0 may take without gyro coverage, so its comparison ends
+  // where the bench begins them.
+  logic compare_ended = 1'b0;
+
+  always @(posedge clk)
+    if (tnr_tb.time_race_begun && !compare_ended) begin
+      compare_ended <= 1'b1;
+      $display("LOCKSTEP END %0.3fns: frame starts raced against time writes from here", $realtime);
+    end
+
   always @(posedge clk) begin
     core_reset_samples <= {core_reset_samples[2:0], rst_n};
     if (!core_compare && core_reset_samples == 4'b0000) begin
       core_compare <= 1'b1;
       $display("LOCKSTEP START clk %0.3fns", $realtime);
     end
-    if (core_compare || core_reset_samples == 4'b0000) begin
+    if ((core_compare || core_reset_samples == 4'b0000) && !compare_ended) begin
       core_cycles++;
-      compare("pix_in_tready",  32'(pix_in_tready),  32'(release_pix_in_tready));
+      compare("pix_in_tready",  32'(pix_in_tready),  32'(release_pix_in_tready), core_first_cycle);
       compare("pix_out_tdata",  32'(pix_out_tdata),  32'(release_pix_out_tdata));
-      compare("pix_out_tvalid", 32'(pix_out_tvalid), 32'(release_pix_out_tvalid));
+      compare("pix_out_tvalid", 32'(pix_out_tvalid), 32'(release_pix_out_tvalid), core_first_cycle);
       compare("pix_out_tlast",  32'(pix_out_tlast),  32'(release_pix_out_tlast));
       compare("pix_out_tuser",  32'(pix_out_tuser),  32'(release_pix_out_tuser));
       compare("mv_data",        mv_data,             release_mv_data);
-      compare("mv_valid",       32'(mv_valid),       32'(release_mv_valid));
+      compare("mv_valid",       32'(mv_valid),       32'(release_mv_valid), core_first_cycle);
       compare("ref_tready",     32'(ref_tready),     32'(release_ref_tready));
       compare("fetch_data",     fetch_data,          release_fetch_data);
       compare("fetch_valid",    32'(fetch_valid),    32'(release_fetch_valid));
-      compare("gyro_ready",     32'(gyro_ready),     32'(release_gyro_ready));
+      compare("gyro_ready",     32'(gyro_ready),     32'(release_gyro_ready), core_first_cycle);
       compare("scan_out",       32'(scan_out),       32'(release_scan_out));
     end
   end
@@ -242,16 +288,20 @@ module tnr #(
       apb_compare <= 1'b1;
       $display("LOCKSTEP START pclk %0.3fns", $realtime);
     end
-    if (apb_compare || apb_reset_samples == 4'b0000) begin
+    if ((apb_compare || apb_reset_samples == 4'b0000) && !compare_ended) begin
       apb_cycles++;
-      compare("apb_prdata",  apb_prdata,          release_apb_prdata);
-      compare("apb_pready",  32'(apb_pready),     32'(release_apb_pready));
-      compare("apb_pslverr", 32'(apb_pslverr),    32'(release_apb_pslverr));
+      compare("apb_prdata",  apb_prdata,          release_apb_prdata, apb_first_cycle && apb_at_rest);
+      compare("apb_pready",  32'(apb_pready),     32'(release_apb_pready), apb_first_cycle && apb_at_rest);
+      compare("apb_pslverr", 32'(apb_pslverr),    32'(release_apb_pslverr), apb_first_cycle && apb_at_rest);
     end
   end
 
-  final
-    $display("LOCKSTEP COMPARED clk_cycles %0d pclk_cycles %0d mismatches %0d", core_cycles, apb_cycles, mismatches);
+  final begin
+    foreach (port_mismatches[port])
+      $display("LOCKSTEP PORT %s mismatches %0d", port, port_mismatches[port]);
+    $display("LOCKSTEP COMPARED clk_cycles %0d pclk_cycles %0d mismatches %0d allowed %0d", core_cycles, apb_cycles,
+             mismatches, allowed);
+  end
 
 endmodule
 

@@ -17,7 +17,7 @@ fi
 
 build=${BENCH_BUILD:-build/bench${radius:+-radius$radius}}
 period_ns=0.909
-tests=(workload backpressure edges core_reset apb_reset short_reset starvation errors residual staging wide)
+tests=(workload backpressure edges core_reset apb_reset short_reset starvation errors residual staging wide race)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
