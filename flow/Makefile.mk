@@ -27,7 +27,17 @@ place: $(TNR_BUILD)/place.odb
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
-$(TNR_BUILD)/synth/tnr.v: $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/settings.tcl scripts/cell_report.py $(TNR_RTL) $(DESIGN_JSON)
+# The entries of design.json that synthesis reads. The file is rewritten
+# only when they change, so that a new bench run does not start the layout
+# again.
+$(TNR_BUILD)/synth/design_inputs.json: $(DESIGN_JSON)
+	@mkdir -p $(@D)
+	$(TNR_PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(json.dumps({k: d.get(k) for k in ("top","files","inc")}, indent=1))' $< > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(TNR_BUILD)/synth/tnr.v: $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/settings.tcl scripts/cell_report.py $(TNR_RTL) \
+                          $(TNR_BUILD)/synth/design_inputs.json
 	@mkdir -p $(TNR_BUILD)/logs
 	RTL_FILES="$(TNR_RTL)" RTL_INCLUDE="$(TNR_INCLUDE)" $(YOSYS) -c $< > $(TNR_BUILD)/logs/synth.log 2>&1 \
 	    || (tail -20 $(TNR_BUILD)/logs/synth.log; exit 1)
