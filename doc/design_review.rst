@@ -303,7 +303,7 @@ P4     medium    A release run straight after the Vt stage   A clean recorded ru
                  views.
 P5     medium    Equivalence and the RTL comparison judge    A lockstep simulation of the release 1.0    ``make lockstep`` and
                  release 1.1 against itself, so a gate       RTL beside the current RTL over the         ``make lockstep-negative`` in
-                 that drops a reset or a wake-up edge        eleven runs compares every output in every  CI
+                 that drops a reset or a wake-up edge        bench runs compares every output in every   CI
                  passes both.                                cycle, and is seen to fail on a changed
                                                              register. The bench must print the window
                                                              and fill figures of release 1.0.

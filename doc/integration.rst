@@ -245,14 +245,12 @@ there.
 Figures that rest on the fakeram abstracts (the SRAM paths, the power and
 the drop) are estimates.
 
-The work of release 1.1 (power recovery) reached SIGNOFF PASS in run
-power-4 on release 1.0's outline, at 22.5 mW at TT against 27.7 mW, with
-hold at FF +9.3 ps in both modes, and the views in ``views/`` are those of
-run power-4, with release 1.0's ports and pins. Its routed cells fill
-51.0% of that outline's free area, so release 1.1 derives its outline
-again at its own RTL freeze: a die of 190.350 x 126.900 um, with the pair
+The work of release 1.1 reached SIGNOFF PASS in its recorded run
+(outline-3) on its own outline, a die of 190.350 x 126.900 um with the pair
 cluster placed from the feed lattice (specification, sections 11.1 and
-11.2). The new abstract's size, its pin positions and the feed lattice of
-section 6 change for the chip, and the views of that outline come with
-its recorded run. Until release 1.1 is named, a chip that integrates a
-release takes the views of release 1.0 from commit 7d4e1d8.
+11.2), at 22.4 mW at TT against 27.7 mW, with hold at FF +9.1 ps in both
+modes and setup at SS +13.5 ps. The views in ``views/`` are those of run
+outline-3. The abstract's size, its pin positions and the feed lattice of
+section 6 differ from release 1.0's. Until release 1.1 is named, a chip
+that integrates a release takes the views of release 1.0 from commit
+7d4e1d8.

@@ -878,6 +878,11 @@ um2 more free area at 54%, and a 3:2 die with the 2.16 um margin around
 that larger core is 313.8 um2 larger, so the goal is at most 24,470 um2.
 The 3,721 taps of the new outline are left out of the figure, as before.
 
+The port fixes of commit f9f9a50 came after the freeze and make the scan
+netlist 7,737.8 um2 (+0.18%). The outline stays that of the freeze. The
+routed block of run outline-3 has 8,209.5 um2 of cells, which fill 53.8% of
+the free area (54.6% with taps).
+
 11.2 Macros
 -----------
 

@@ -86,3 +86,8 @@ outline-2,b526a4e,place,0.0,0.0,0.0,,,7700.2,47364
 outline-2,b526a4e,cts,0.0,0.0,0.0,,,8134.8,51706
 outline-2,b526a4e,global_route,0.0,0.0,0.0,0,,8165.3,52062
 outline-2,b526a4e,route,0.0,0.0,0.0,,0,8165.3,52062
+outline-3,f9f9a50,place,0.0,0.0,0.0,,,7713.5,47540
+outline-3,f9f9a50,cts,0.0,0.0,0.0,,,8117.4,51495
+outline-3,f9f9a50,global_route,0.0,0.0,0.0,0,,8137.4,51738
+outline-3,f9f9a50,route,0.0,0.0,0.0,,0,8137.4,51738
+outline-3,f9f9a50,final,0.0,0.0,0.0,,,8209.5,52391

@@ -19,128 +19,121 @@ passed (`runs/release_1.rst`). The table at the end of this section gives
 its figures; the leakage figures that it first published were twice the
 true ones, and the release notes carry the erratum (section 5).
 
-### Release 1.1, power recovery: in progress on main
+### Release 1.1: recorded run signed off on main, release run to come
 
-Main now carries the work of release 1.1, which lowers the power without
-changing the function, the macros or any locked limit, and derives the
-outline again at its own RTL freeze. Its run power-4 ended SIGNOFF PASS on
-release 1.0's outline with the utilization open, so no release 1.1 is
-named yet. Landed so far:
+Main carries the work of release 1.1: lower power with the macros and
+every locked limit unchanged, the outline derived again at its own RTL
+freeze, and two port fixes of the RTL, which change the function only in
+the first cycle of a reset and at a frame start that meets a time write. Run outline-3
+(`runs/outline_11_run3.rst`, layout picture `runs/tnr_outline3.png`)
+built every stage from an empty build folder with the RTL and flow of
+commit f9f9a50, and `make signoff JOBS=8 SIGNOFF_FLAGS=--record` at commit
+647fe91 ended **SIGNOFF PASS** with 30 groups passed, rebuilt and lock
+included. The record is `runs/signoff.csv`, and the own checks passed,
+the utilization included. The views in `views/` are run outline-3's;
+release 1.0's stay at commit 7d4e1d8. The release run (a clean checkout
+with `--release`) and the release notes are still to come, so release
+1.1 is not named.
 
-- The Vt report counts each cell's leakage once (`make vt-selftest` fails
-  the old rule on a fixture).
-- The RTL gates every register group through `tnr_clock_gate` (273 gates
-  over 10,739 of 11,507 flops, run gates-1), and synthesis infers none.
-  A lockstep simulation of the release 1.0 RTL beside the current RTL
-  compares every output in every cycle of the eleven locked runs and
-  passes (`make lockstep`, in CI, with its negative case).
-- The clock tree is LVT, with leaves sized to their loads and small gates
-  driving their own flops; the change stage repairs hold to 10 ps and
-  times the nets that its repair made on their global routes; a Vt
-  stage on the routed database first repairs setup and clock-pin slew by
-  moving cells down a class, then moves logic cells and flops up a class
-  where their paths allow. The specification's clock plan (section 12.1) and section
-  12.3 give the derivations.
-- `scripts/clock_power.tcl` splits sign-off's power by clock part, cell
-  type and Vt class (`runs/power_baseline.rst`).
+The release 1.1 targets stand as goals in `signoff/tnr.toml`. Every one
+is met in run outline-3, as the following table gives.
 
-The release 1.1 targets stand as goals in `signoff/tnr.toml`. Their state
-is given in the following table; `runs/power_gates_tree.rst` and the run
-records hold the figures.
-
-| Figure | Release 1.0 (run power-base) | Release 1.1 target | Run power-4 | State |
+| Figure | Release 1.0 (run power-base, release-1) | Release 1.1 target | Run outline-3 | State |
 |---|---|---|---|---|
-| Total power `power_mw` | 27.72 mW | at most 26.3 mW | 22.50 mW | met |
-| Clock network `clock_power_mw` | 8.10 mW | at most 6.8 mW | 5.21 mW | met |
-| Leakage `leakage_power_mw` | 0.181 mW | at most 0.075 mW | 0.041 mW | met |
-| Vt mix | SLVT 9.9%, RVT 63.7% | SLVT at most 28%, RVT at least 35% | SLVT 4.2%, RVT 88.6% | met |
-| Hold at FF, both modes | +3.8 ps (release-1) | at least +6 ps | +9.3 ps | met |
-| Setup at SS | +19.0 ps (release-1) | at least 0 at 909 ps with 27 ps of uncertainty | +10.5 ps | met |
-| Clock-pin slew at TT | 60 ps limit | 60 ps | 58.6 ps | met |
-| Slew at FF | 0.32 ns | 0.32 ns | 0.2611 ns (0.3728 ns on one net in power-3) | met |
-| Static drop, VDD / VSS | 2.52% / 1.90% (release-1) | at most 3% per rail | 2.56% / 1.74% | met; 1.84% / 1.98% on the new outline's routed block (run outline-2) |
-| Utilization | 53.8% (release-1) | 54% within one point | 51.0% routed, on release 1.0's outline | open: release 1.1's outline is derived again (planned 54.0%, below); its recorded run is still to come |
-| Die area | 25,093 um2 | the derived die, project goal at most 24,470 um2 | 25,093 um2 | open: 24,155 um2 in runs outline-1 and outline-2; its recorded run is still to come |
+| Total power `power_mw` | 27.72 mW | at most 26.3 mW | 22.40 mW | met |
+| Clock network `clock_power_mw` | 8.10 mW | at most 6.8 mW | 5.19 mW | met |
+| Leakage `leakage_power_mw` | 0.181 mW | at most 0.075 mW | 0.043 mW | met |
+| Vt mix | SLVT 9.9%, RVT 63.7% | SLVT at most 28%, RVT at least 35% | SLVT 4.8%, RVT 87.8% | met |
+| Hold at FF, both modes | +3.8 ps | at least +6 ps | +9.1 ps | met |
+| Setup at SS | +19.0 ps | at least 0 at 909 ps with 27 ps of uncertainty | +13.5 ps | met |
+| Clock-pin slew at TT | 60 ps limit | 60 ps | 55.3 ps | met |
+| Slew at FF | 0.32 ns | 0.32 ns | 0.2729 ns | met |
+| Static drop, VDD / VSS | 2.52% / 1.90% | at most 3% a rail | 1.82% / 1.94% | met |
+| Utilization | 53.8% | 54% of the free area within one point | 53.8% routed (54.6% with taps) | met |
+| Die area | 25,093 um2 | the derived die, project goal at most 24,470 um2 | 24,155 um2 (190.350 x 126.900 um) | met |
 
-Run power-4 (`runs/power_run4.rst`, layout picture `runs/tnr_power4.png`)
-took the placement, clock tree and route of run power-3 (a clean clone of
-commit b52759b, whose inputs to those stages are unchanged since), ran
-every stage from the change stage on at commit 9bde75c, and took the
-record with `make signoff JOBS=8 SIGNOFF_FLAGS=--record` at commit
-3e09223, which adds the views and changes one comment of the flow. It
-ended **SIGNOFF PASS** with 30 groups passed, lock and rebuilt included,
-and the record is `runs/signoff.csv`. The views in `views/` are those of
-run power-4; release 1.0's stay at commit 7d4e1d8. Of the own checks,
-only the utilization was open, under a row of `signoff/pending`. A
-sign-off with `--release` on the same build at commit cfe574f also ended
-SIGNOFF PASS (31 groups, the record compared), because the command reads
-only its own rows of `signoff/pending`; by the project's rule no release
-is named while a row stands there, so release 1.1 was not named.
+What release 1.1 changes:
+- Clock gates: the RTL gates every register group through `tnr_clock_gate`
+  (273 gates over 10,739 of 11,507 flops), and synthesis infers none. The
+  clock tree is LVT, with leaves sized to their loads.
+- Closure: the change stage repairs hold to 10 ps and times the nets that
+  its repair made on their global routes; a Vt stage on the routed
+  database first moves cells down a class for setup and clock-pin slew,
+  then moves logic cells and flops up a class where their paths allow
+  (specification, sections 12.1 and 12.3).
+- Outline: derived at the RTL freeze (commit 43dce17) with the growth of
+  run power-4 (1.066), 3.7% smaller than release 1.0's. The pair cluster
+  is placed from the feed lattice, so that its channel rows hold one feed
+  line of each net (specification 11.2, design review Q1 to Q3; runs
+  outline-1 and outline-2 in `runs/outline_11_place.rst`). The feed points
+  in `signoff/tnr_power_sources.toml` equal those that the final database
+  gives. The scan netlist after the port fixes is 7,737.8 um2 against the
+  7,724.1 um2 that sized the outline.
+- Port fixes (commit f9f9a50): `pix_in_tready`, `gyro_ready`,
+  `pix_out_tvalid`, `mv_valid` and `apb_pready` are gated with the
+  synchronized reset, and `apb_pslverr` and `apb_prdata` with `apb_pready`,
+  so that no transfer takes place in the first cycle of a reset. Stripe 0
+  no longer starts in the cycle in which `FRAME_TIME`, `LINE_TIME` or
+  `HEIGHT` changes, when the gyro table's coverage still answers for the
+  old times.
+- Testbench: the outputs are judged from the first cycle of the documented
+  reset, and a twelfth run, `race`, steps resets across an APB answer and
+  across four offered transfers, and time writes across frame starts. On
+  the RTL before the port fixes `core_reset`, `short_reset`, `apb_reset`
+  and `race` fail.
+- Lockstep: `make lockstep` runs the release 1.0 RTL beside the current RTL
+  under the current bench and compares every output in every cycle. A
+  difference is allowed only in the first cycle of a reset, where the
+  current output is low (14 in the twelve runs), and `race` is compared up
+  to its first frame start against a time write.
+- `scripts/clock_power.tcl` splits sign-off's power by clock part, cell
+  type and Vt class (`runs/power_baseline.rst`); the Vt report counts each
+  cell's leakage once (`make vt-selftest`).
 
-The change stage closed the slew: it now times the nets that its own
-repair made on the estimate from their global routes, and repairs them
-again with every older net held. In run power-3 one such net, behind the
-change's slew buffer `load_slew6240`, had been timed at its pin loads and
-reached 0.3728 ns at FF; in run power-4 the check split it (3 buffers on
-371 new nets in `func`, none in `shift`) and the worst pin reads 0.2611
-ns.
-
-Release 1.1's outline is derived again at its own RTL freeze (commit
-43dce17, which only drops four `keep` attributes; the netlist is the same,
-byte for byte), by the method of the specification's outline section with
-the growth measured on run power-4: a die of 190.350 x 126.900 um (24,155
-um2, release 1.0: 194.022 x 129.330 um), commit fea82c1. The feed points
-were written from the new grid in the same commit, the utilization row
-left `signoff/pending`, and `signoff/tnr.toml` holds the die to at most
-24,470 um2 (the locked 25,300 um2 stays for release 1.0).
-
-The new outline was judged before any full run (`runs/outline_11_place.rst`).
-Run outline-1 placed and routed it with no overflow, setup met at
-placement and 8,148.8 um2 of cells after global route (run power-3:
-8,146.6), but sign-off's drop on its routed database read 3.454% on VDD
-and 3.096% on VSS, over the 3% limit. The channel of the pair cluster is
-fed only through its own straps, and in the smaller die the VSS feed line
-fell into the halo beside it. The pair cluster is now placed from the
-feed lattice, with a 33.5 um channel whose rows hold one feed line of each
-net (commit b526a4e, specification section 11.2, design review Q3). Run
-outline-2 of that floorplan routes globally with no overflow, setup met
-and 8,165.3 um2 of cells, and detailed route leaves no violation.
-Sign-off's drop on its routed database (`--only power,ir` on a copy of the
-configuration that names that database) reads 1.837% on VDD and 1.976% on
-VSS at 22.71 mW, and the change stage on that database closes both modes
-with 8,221.4 um2 of cells, 53.9% of the free area. The recorded run of the
-new outline, from an empty build
-folder, and the release run are still to come, so the figures of the
-table are run power-4's, on release 1.0's outline, and release 1.1 is not
-named.
-
-Weaknesses of the release 1.1 work so far:
-- The route after the change stage still costs setup (-20.7 ps after it
-  in runs power-2 and power-3, -24.0 ps in power-4). The Vt stage wins it
-  back by moving cells down a class on the final wires (40 in power-3, 4
-  in power-4), so the figure depends on cells that can still move down.
+Weaknesses of release 1.1 so far:
+- The route after the change stage costs setup (-15.9 ps in run
+  outline-3, -24.0 ps in power-4), which the Vt stage wins back by moving
+  cells down a class on the final wires (22 in outline-3), so the figure
+  depends on cells that can still move down.
 - The change stage judges its new nets on global-route estimates, which
-  read hold far from the extraction (-29 ps against +10 ps in a trial on
-  run power-3's database), so only slew and load are judged on them, and
-  their margin against the final route is the 30% taken from run
-  clean-4.
-- Three mutants survive the locked bench, one of them new: `busy` stuck at
-  1 in the `row_du1` gate enable of `u_coord.u_setup`. `make
-  prove-setup-idle` proves it equivalent after reset: with `rst` asserted
-  at the first edge and every other input free, `step` is 0 or 46 whenever
-  `busy` is low, and the enable equals `step == 18` (k-induction in
-  SymbiYosys with Yices, depth 100, about 4 s, gated clocks modelled
-  exactly). The proof is on the RTL with a latch model of the kit's clock
-  gate, not on the netlist, and covers neither the cycle before the first
-  reset edge nor states loaded through the scan chains. Sign-off still
-  counts the mutant as a survivor, because its own proof does not decide
-  it. A dropped reset term in a gate enable, which the bench cannot see,
-  is caught by `make check-gate-enables`, and a widened enable by `make
-  check-gate-duty`.
-- The gate feeds, one `BUFx4f` for each of 272 gates, are now the largest
-  part of the clock network (1.43 mW).
-- The locked testbench is valid under Verilator 5.046 only, which CI uses.
-  Under the machine's Verilator 5.032 the fill figure reads 1,758 for both
+  read hold far from the extraction, so only slew and load are judged on
+  them, with a 30% margin taken from run clean-4.
+- The change stage's incremental global route writes its congestion report
+  under an unprintable file name in the working folder, so that report is
+  lost. Run outline-3's `shift` session named four GCells on two clock
+  nets with a usage of 200; the route after it was clean, and this was not
+  followed further.
+- In run outline-3 the stages from synthesis to global route ran a second
+  time after a bench-list edit, gave the same figures, and the later
+  databases were marked current by date (`runs/outline_11_run3.rst`,
+  section 1). The release run rebuilds every stage once.
+- Three mutants survive the bench. `busy` stuck at 1 in the `row_du1`
+  gate enable of `u_coord.u_setup` is proved equivalent after reset by
+  `make prove-setup-idle` (k-induction in SymbiYosys with Yices, depth
+  100, on the RTL with a latch model of the kit's clock gate, not covering
+  the cycle before the first reset edge or states loaded through the scan
+  chains); sign-off still counts it. The other two, `u_search.active` and
+  the APB request hold outside idle, are release 1.0's. A dropped reset
+  term in a gate enable is caught by `make check-gate-enables`, and a
+  widened enable by `make check-gate-duty`.
+- Found by reading the RTL, not simulated: a mesh high-word write can
+  still reach the mesh memory at the edge at which a core reset begins,
+  while its access ends with `apb_pslverr` = 1, against the Interface
+  Description's "the core never carries out an access that ends with
+  `apb_pslverr` = 1" (section 8.1); `gyro_ready`, `pix_in_tready` and
+  `ref_tready` rise one `clk` cycle after the reset ends, not in its
+  first cycle. A unit run of `tnr_gyro` with a row 100 entries past the
+  side's pointer took 147 cycles for one rotation, against the
+  specification's "at most 108 cycles in steady state" (section 6.3),
+  whose steady state that case may not be.
+- The reference DMA latency that keeps one pixel a cycle is bounded at 342
+  cycles less the block's own stalls in a row (Integration Notes, section
+  4); the bound itself was not shown at the ports, and the workload holds
+  the rate at 335 cycles but not at 336.
+- The gate feeds, one `BUFx4f` for each of 272 gates, are the largest part
+  of the clock network (1.35 mW).
+- The bench is valid under Verilator 5.046 only, which CI uses.
+  Under Verilator 5.032 the fill figure reads 1,758 for both
   release 1.0 and 1.1 RTL (two bench processes woken by one `pclk` edge run
   in another order, which moves the start of the count by 11 cycles), and
   five runs of the current RTL fail, because the bench's APB driver
@@ -185,10 +178,11 @@ review. The block is one level with no hardened partition, so flat timing
 across a hierarchy does not apply.
 
 The RTL of release 1.0 is that of commit e465d38. Release 1.1 changes it
-for one reason, the clock gates behind the wrapper (design review F13 and
-P1 to P6, and the breakdown of run power-base); the testbench and its cases
-are locked at release 1.0. The figures of release 1.0 (run release-1,
-commit 7d4e1d8) are given in the following table.
+for the clock gates behind the wrapper (design review F13 and P1 to P6,
+and the breakdown of run power-base) and for the port fixes of commit
+f9f9a50. The cases of release 1.0 are unchanged, and the testbench gained
+the reset checks and the run `race`. The figures of release 1.0 (run
+release-1, commit 7d4e1d8) are given in the following table.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -256,7 +250,7 @@ Nothing else is installed; `.ci/run` installs `make` and `bc` where missing.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: model self-test, cases, Vt report self-test, bench, coverage and mutants, lockstep comparison with release 1.0 and its negative case, flow through placement, early sign-off, floorplan check, the gate checks and the set-up idle proof, each with its negative case |
-| `make lockstep` | the release 1.0 RTL beside the current RTL under the locked bench, every output compared in every cycle (`lockstep-negative`: a changed register must be caught) |
+| `make lockstep` | the release 1.0 RTL beside the current RTL under the bench, every output compared in every cycle, with differences allowed only where the current output is low in the first cycle of a reset (`lockstep-negative`: a changed register must be caught) |
 | `make clock-gates` | the gates of the synthesized netlist with their flops and enable duties over the power window |
 | `make check-gate-enables` | no gate of the synthesized netlist is enabled from the flops that it clocks, and every gate that serves reset flops opens in reset (`-negative`: three bad netlists must fail) |
 | `make check-gate-duty` | the enabled cycles of every gate over the power window against `tests/gate_duty_reference.txt` (`-negative`: a widened enable must fail) |
