@@ -57,6 +57,15 @@ The chip times the instances from their timing models and should still
 check its own paths into the block at the FF corner with the SPEF of the
 instance.
 
+1.2 Pins of the abutting stages
+-------------------------------
+
+The pixel and block-motion pins, where a neighbouring stage joins the block
+by abutment, lie as given in the following table. Positions are pin centres
+in um from the block origin in R0, beside those of release 1.0's abstract.
+
+.. include:: pins.rst
+
 2. Views
 ========
 

@@ -83,3 +83,16 @@ $(HANDOFF_FINAL)/tnr_vt.txt: scripts/vt_view.py scripts/vt_report.py $(HANDOFF_F
 handoff-views: $(HANDOFF_VIEWS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/
+
+# --------------------------------------------------------------------------
+# Pin table of the abutting stages
+# --------------------------------------------------------------------------
+# Pins of the committed abstract beside those of release 1.0's, for the
+# integration notes.
+RELEASE_10_COMMIT := 7d4e1d8
+
+.PHONY: pin-table
+pin-table: scripts/pin_table.py $(VIEWS_DIR)/tnr.lef
+	@mkdir -p build
+	git show $(RELEASE_10_COMMIT):$(VIEWS_DIR)/tnr.lef > build/release10_tnr.lef
+	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/tnr.lef build/release10_tnr.lef > doc/pins.rst

@@ -260,6 +260,7 @@ Nothing else is installed; `.ci/run` installs `make` and `bc` where missing.
 | `make finish` | clock tree, routing, the engineering change on the routed database (off with `ECO=0`), Vt recovery (off with `VT=0`), fill, GDS and SPEF |
 | `make handoff` | abstract LEF, self-contained SDC and Liberty model of each mode at SS, TT and FF, and the Vt report, from the final database |
 | `make handoff-views` | copies the LEF, SDC, Liberty models and Vt report into `views/`, which the sign-off compares with each fresh build |
+| `make pin-table` | writes `doc/pins.rst`, the pixel and record pins of the committed abstract beside release 1.0's, for the integration notes |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command and the own checks |
 | `make checks` | the own checks: four-state reset simulation, Vt mix, scan shift, floorplan rules on the final database |
 | `make checks-negative` | each own check on a bad input, which it must fail |
