@@ -261,7 +261,8 @@ of every row then depends on the samples alone and not on when they arrived.
 
 Registers are 32 bits wide at word addresses. An access is carried into the
 ``clk`` domain and back, so every access has wait states (about 4 ``pclk``
-cycles). An access ends with ``apb_pslverr`` = 1 and has no effect when:
+cycles). An access ends with ``apb_pslverr`` = 1 and has no effect, except as
+section 8.1 says of a mesh entry write, when:
 
 * the address is not in the map, or a read-only register or the mesh window
   is written with a read, or the mesh window is read,
@@ -395,7 +396,11 @@ withdrawn. After reset:
 * once ``CTRL.ENABLE`` is set, the pixel input accepts and discards pixels
   until one with ``tuser[1]`` = 1 is offered, which is held as the first pixel
   of a new frame (``STATUS.RESYNC`` is 1 meanwhile),
-* ``gyro_ready`` is high, and the next sample starts a new orientation.
+* ``gyro_ready`` is high from the second ``clk`` cycle, and the next sample
+  starts a new orientation.
+
+``pix_in_tready``, ``ref_tready`` and ``gyro_ready`` are registers, so they
+are still low in the first ``clk`` cycle after the reset ends.
 
 The APB side sees the core's reset state through a synchronizer. From the
 start of a core reset, every request that the core sees is answered with an
@@ -404,8 +409,8 @@ seen low again. A pending or new access that the APB side starts while it sees
 the reset state ends with ``apb_pslverr`` = 1 at once. An access that the core
 carried out just before the reset may end without an error, and its effect is
 then cleared by the reset. A mesh entry written by such an access stays in the
-mesh memory. The core never carries out an access that ends with
-``apb_pslverr`` = 1. Accesses that complete within nine ``pclk`` cycles after
+mesh memory. A mesh entry write that meets the start of a core reset may be
+stored even when its access ends with ``apb_pslverr`` = 1. Accesses that complete within nine ``pclk`` cycles after
 the end of the reset may still end with ``apb_pslverr`` = 1, at every clock
 ratio that section 8.2 allows. A core reset pulse of any width has this
 effect, even one shorter than a ``pclk`` period.

@@ -357,8 +357,9 @@ Steps      Work
 45         set-up ready
 =========  ==============================================================
 
-In steady state the set-up ends within 113 cycles of its start, which is
-less than one row. The set-up of row 0 at a stripe start takes 130 to 171
+A set-up takes 27 cycles more than its row's rotation (section 6.3). In
+steady state it therefore ends within 125 cycles of its start, which is
+less than one row. The set-up of row 0 at a stripe start takes up to 177
 cycles, and runs while the band buffer fills.
 
 5.3 C0 accumulators
@@ -416,12 +417,21 @@ interpolate   three multiplier passes, a0 + ((s16(a1 - a0) frac) >>> 12)
 A probe takes three cycles: address register, macro read, capture register.
 The shared multiplier has four stages (nibble products, byte sums, product,
 shift and add), so each pass returns four cycles after it is issued.
-``rot`` is the difference of the two sides' orientations. In steady state a
-rotation takes at most 108 cycles, and at a stripe start at most 141.
+``rot`` is the difference of the two sides' orientations.
+
+A side needs no bisection when the newest entry at or before its row's time is
+the side's pointer or the entry after it. This holds in steady state, where
+rows move on by at most one sample. A rotation then takes at most 89 cycles
+from its request, or 98 when a sample job has just begun. Otherwise a side
+bisects the entries from its last single step to the newest, with up to seven
+probes, and a rotation takes up to 147 cycles, or 156 behind a sample job. At
+a stripe start, where both pointers are 0, a rotation takes at most 141
+cycles, or 150 behind a sample job. A release, which runs first after a frame
+end, can delay a rotation further.
 The runs ``staging`` and ``starvation``, whose rows lie 2.6 or more gyro
-samples apart, measure rows of up to 320 and 358 cycles, so the row rate of
-128 cycles holds only while consecutive rows lie at most two samples apart,
-as in the product.
+samples apart, measure rows of up to 320 and 358 cycles. The row rate of 128
+cycles needs each set-up to end within one row, that is a rotation of at most
+101 cycles (section 5.2), which steady state meets, as in the product.
 
 7. Reference band buffer
 ========================

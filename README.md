@@ -116,16 +116,6 @@ Weaknesses of release 1.1 so far:
   the APB request hold outside idle, are release 1.0's. A dropped reset
   term in a gate enable is caught by `make check-gate-enables`, and a
   widened enable by `make check-gate-duty`.
-- Found by reading the RTL, not simulated: a mesh high-word write can
-  still reach the mesh memory at the edge at which a core reset begins,
-  while its access ends with `apb_pslverr` = 1, against the Interface
-  Description's "the core never carries out an access that ends with
-  `apb_pslverr` = 1" (section 8.1); `gyro_ready`, `pix_in_tready` and
-  `ref_tready` rise one `clk` cycle after the reset ends, not in its
-  first cycle. A unit run of `tnr_gyro` with a row 100 entries past the
-  side's pointer took 147 cycles for one rotation, against the
-  specification's "at most 108 cycles in steady state" (section 6.3),
-  whose steady state that case may not be.
 - The reference DMA latency that keeps one pixel a cycle is bounded at 342
   cycles less the block's own stalls in a row (Integration Notes, section
   4); the bound itself was not shown at the ports, and the workload holds
