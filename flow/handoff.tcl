@@ -107,6 +107,29 @@ proc reference_arrival {pin_name side} {
     sta::time_sta_ui [$path arrival]
 }
 
+# write_sdc lists the derates of library cells in the order of a hash table,
+# which differs from run to run (run release-11 wrote the two SRAM masters of
+# the SS views in the other order), so each run of such lines is sorted by
+# cell and then by line. The timer applies a cell's derate whatever its place.
+proc sort_cell_derates {lines} {
+    set sorted {}
+    set group {}
+    foreach line [concat $lines [list "\n"]] {
+        if {[regexp {^set_timing_derate .*\[get_lib_cells \{([^\}]+)\}\]$} $line -> cell]} {
+            lappend group [list $cell $line]
+            continue
+        }
+        foreach item [lsort -index 0 [lsort -index 1 $group]] {
+            lappend sorted [lindex $item 1]
+        }
+        set group {}
+        if {$line ne "\n"} {
+            lappend sorted $line
+        }
+    }
+    return $sorted
+}
+
 if {$view eq "sdc"} {
     set ::clock_tree_built 1
     read_constraints [dict get $mode_sdc_files $mode]
@@ -123,6 +146,8 @@ if {$view eq "sdc"} {
     if {[lindex $lines 1] eq "# Created by write_sdc"} {
         set lines [lrange $lines 3 end]
     }
+
+    set lines [sort_cell_derates $lines]
 
     set delay_pattern {^(set_(input|output)_delay) ([-0-9.e]+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports .*)$}
     set resolved {}
