@@ -112,7 +112,7 @@ cells and the SRAM macros are not counted. The limits of the Vt mix are
 checked by ``make check-vt``. The Vt report of release 1.0 (in ``views/``
 at commit 7d4e1d8) counts the leakage of every cell twice. Its leakage
 figures are to be read at half, as the Copper-TNR Release Notes, section
-5, give them, and the chip's leakage budget should take the sign-off
+7, give them, and the chip's leakage budget should take the sign-off
 figure given there. The report now in ``views/`` counts each cell once.
 
 The SRAM macros are the kit's fakeram abstracts, which have no layout and
@@ -258,8 +258,10 @@ The work of release 1.1 reached SIGNOFF PASS in its recorded run
 (outline-3) on its own outline, a die of 190.350 x 126.900 um with the pair
 cluster placed from the feed lattice (specification, sections 11.1 and
 11.2), at 22.4 mW at TT against 27.7 mW, with hold at FF +9.1 ps in both
-modes and setup at SS +13.5 ps. The views in ``views/`` are those of run
-outline-3. The abstract's size, its pin positions and the feed lattice of
+modes and setup at SS +13.5 ps, and its first release run (release-11)
+rebuilt it with the same figures. The views in ``views/`` are those of run
+outline-3, with the derates of the two SRAM masters in the SS SDC views in
+the fixed order of the hand-off that release-11 rebuilt. The abstract's size, its pin positions and the feed lattice of
 section 6 differ from release 1.0's. Until release 1.1 is named, a chip
 that integrates a release takes the views of release 1.0 from commit
 7d4e1d8.

@@ -1521,7 +1521,7 @@ in ``make test``. Over every cell of the kit that has both kinds of entry,
 the state-independent value must equal the mean over states within 1e-5 of
 the value, and a rule that adds the two must fail on a Liberty fixture. The
 report of release 1.0 added them, and its leakage figures are corrected in
-the Copper-TNR Release Notes, section 5.
+the Copper-TNR Release Notes, section 7.
 
 The scan shift simulation runs the stitched netlist in shift mode
 (``test_mode`` and ``scan_en`` 1, both clocks in phase at 10 ns) with the

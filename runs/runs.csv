@@ -91,3 +91,8 @@ outline-3,f9f9a50,cts,0.0,0.0,0.0,,,8117.4,51495
 outline-3,f9f9a50,global_route,0.0,0.0,0.0,0,,8137.4,51738
 outline-3,f9f9a50,route,0.0,0.0,0.0,,0,8137.4,51738
 outline-3,f9f9a50,final,0.0,0.0,0.0,,,8209.5,52391
+release-11,e505ec8,place,0.0,0.0,0.0,,,7713.5,47540
+release-11,e505ec8,cts,0.0,0.0,0.0,,,8117.4,51495
+release-11,e505ec8,global_route,0.0,0.0,0.0,0,,8137.4,51738
+release-11,e505ec8,route,0.0,0.0,0.0,,0,8137.4,51738
+release-11,e505ec8,final,0.0,0.0,0.0,,,8209.5,52391

@@ -17,7 +17,7 @@ from a clean checkout of that commit (run release-1) ended **SIGNOFF PASS**
 with 31 groups passed and `signoff/pending` empty, and the own checks
 passed (`runs/release_1.rst`). The table at the end of this section gives
 its figures; the leakage figures that it first published were twice the
-true ones, and the release notes carry the erratum (section 5).
+true ones, and the release notes carry the erratum (section 7).
 
 ### Release 1.1: recorded run signed off on main, release run to come
 
@@ -31,14 +31,26 @@ commit f9f9a50, and `make signoff JOBS=8 SIGNOFF_FLAGS=--record` at commit
 647fe91 ended **SIGNOFF PASS** with 30 groups passed, rebuilt and lock
 included. The record is `runs/signoff.csv`, and the own checks passed,
 the utilization included. The views in `views/` are run outline-3's;
-release 1.0's stay at commit 7d4e1d8. The release run (a clean checkout
-with `--release`) and the release notes are still to come, so release
-1.1 is not named.
+release 1.0's stay at commit 7d4e1d8.
+
+The first release run, release-11 (`runs/release_11.rst`), ran `make
+signoff JOBS=8 SIGNOFF_FLAGS=--release` on a clean clone of commit e505ec8
+with an empty build folder. It rebuilt every stage with the same stage
+reports as run outline-3, and 96 of the sign-off's 97 figures are equal
+(the other is a simulation's run time); its layout picture is equal byte
+for byte to `runs/tnr_outline3.png`. It ended **SIGNOFF FAIL** on the
+`rebuilt` group alone: the two SS SDC views listed the derates of the two
+SRAM masters in the other order, which `write_sdc` takes from a hash
+table. Commit 0e8a085 writes them sorted and commits the two views in that
+order; on the release run's build, `rebuilt` then passes 15 of 15. A new
+release run of a commit that holds the fix is still to come, so release
+1.1 is not named. The release notes (`doc/release.rst`) set release 1.1
+beside release 1.0, with the figures of runs outline-3 and release-11.
 
 The release 1.1 targets stand as goals in `signoff/tnr.toml`. Every one
-is met in run outline-3, as the following table gives.
+is met in runs outline-3 and release-11, as the following table gives.
 
-| Figure | Release 1.0 (run power-base, release-1) | Release 1.1 target | Run outline-3 | State |
+| Figure | Release 1.0 (run power-base, release-1) | Release 1.1 target | Runs outline-3 and release-11 | State |
 |---|---|---|---|---|
 | Total power `power_mw` | 27.72 mW | at most 26.3 mW | 22.40 mW | met |
 | Clock network `clock_power_mw` | 8.10 mW | at most 6.8 mW | 5.19 mW | met |
@@ -106,7 +118,8 @@ Weaknesses of release 1.1 so far:
 - In run outline-3 the stages from synthesis to global route ran a second
   time after a bench-list edit, gave the same figures, and the later
   databases were marked current by date (`runs/outline_11_run3.rst`,
-  section 1). The release run rebuilds every stage once.
+  section 1). Run release-11 then built every stage once from a clean
+  checkout, with the same stage reports and sign-off figures.
 - Three mutants survive the bench. `busy` stuck at 1 in the `row_du1`
   gate enable of `u_coord.u_setup` is proved equivalent after reset by
   `make prove-setup-idle` (k-induction in SymbiYosys with Yices, depth
@@ -154,7 +167,7 @@ on 52 of 260 windows, 18 compare points of the RTL comparison on random
 simulation, the proofs with `scan_en` and `test_mode` at 0, no antenna
 rules in the kit, two surviving mutants, inferred clock gates in place of
 wrapped ones, and 53,922 cells against the planned 50,000) are listed in
-the release notes, section 4.
+the release notes, section 6.2.
 
 Since run clean-1 the RTL holds each stored value once and synthesis keeps
 every register, so the RTL comparison passes. The outline is sized so that
@@ -190,7 +203,7 @@ release-1, commit 7d4e1d8) are given in the following table.
 | Latency coordinate to pixel | at most 8 cycles | 7 on every pixel, by a bench assertion | function-2 | met |
 | Power | none | 27.7 mW at TT over a steady full-height window (estimate: fakeram power) | release-1 | recorded |
 | Static IR drop | at most 3% a rail, fed at points 50 um apart | VDD 2.52% (17.7 mV), VSS 1.90% (estimate: fakeram power) | release-1 | met |
-| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 9.9%, RVT 63.7%; leakage at TT 220.3 uW with each cell counted once, 82% of it in SLVT, and 0.181 mW in the sign-off's power analysis (erratum: `views/tnr_vt.txt` of release 1.0 counts each cell twice, release notes, section 5) | release-1 | met |
+| Vt mix | SLVT at most 28%, RVT at least 35% | SLVT 9.9%, RVT 63.7%; leakage at TT 220.3 uW with each cell counted once, 82% of it in SLVT, and 0.181 mW in the sign-off's power analysis (erratum: `views/tnr_vt.txt` of release 1.0 counts each cell twice, release notes, section 7) | release-1 | met |
 | Bench | every run passes | 11 of 11 on the RTL | release-1 | met |
 | Gate-level bench | every run passes | every run on the synthesized and final netlists (22 of 22 items) | release-1 | met |
 | Coverage | 90% of lines and branches | 99.0% and 98.5% | release-1 | met |
